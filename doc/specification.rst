@@ -1,0 +1,426 @@
+.. ============================================================================
+.. specification.rst : mondego_dec block specification
+.. ============================================================================
+
+=====================================
+mondego_dec decimator specification
+=====================================
+
+1 Design
+========
+
+mondego_dec is the digital back end of a tunable-IF receiver whose bandpass
+sigma-delta modulator sits beside it on the chip. It takes one 4-bit modulator
+word per clock, mixes it to zero IF with an NCO, decimates it in a fourth-order
+CIC filter and an adaptive complex FIR filter, and hands 16-bit I and Q samples
+with a valid strobe to the baseband. An LMS engine measures the quantization
+noise that is left in the notch of the noise transfer function (NTF) outside
+the channel, steps the modulator's 32-bit loop-filter tuning code and adapts the
+FIR filter's compensation taps. A register ring node gives the chip access to
+the configuration registers and to the coefficient banks.
+
+The block is one flat level in sky130hd with four MAC lanes and eight
+``sky130_sram_1kbyte_1rw1r_32x256_8`` macros. It runs in three modes on one
+layout.
+
+.. table:: Modes
+
+   ======  ==========  ==========  ========================================
+   Mode    dsp_clk     Period      Use
+   ======  ==========  ==========  ========================================
+   wide    clk_a       13.333 ns   decimation 16, 64-tap FIR filter
+   narrow  clk_b       16.667 ns   decimation 32, 128-tap FIR filter
+   shift   scan_clk    40 ns       scan load and unload
+   ======  ==========  ==========  ========================================
+
+The ports, the register map and the ring protocol are given in the interface
+specification (*mondego_dec interface*). This document gives the function,
+the arithmetic and the internal timing that the reference model and the
+testbench are written from.
+
+2 Units
+=======
+
+The units are listed below in data-flow order. Each is one Verilog module.
+
+.. table:: Units
+
+   =================  ================  ==========================================
+   Instance           Module            Function
+   =================  ================  ==========================================
+   u_rate_mux         rate_clock_mux    clk_a / clk_b glitch-free mux, ring_clk
+                                        controller with stopped-clock timeout
+   u_test_mux         test_clock_mux    glitch-free mux to scan_clk, gives dsp_clk
+   u_dsp_reset        reset_sync        dsp_rst_n synchronizer, assertion and
+                                        release
+   u_ring_reset       reset_sync        ring_rst_n synchronizer, release only
+   u_capture          mod_capture       falling-edge capture, rising-edge retime
+   u_nco              nco               24-bit phase, 12-bit sine and cosine
+   u_mixer            complex_mixer     word times cosine and minus sine
+   u_cic_i, u_cic_q   cic_decimator     order 4, R = 8 or 16
+   u_fir_control      fir_control       restart, sample broadcast, tap sequence,
+                                        page copy and swap, port-0 arbiter
+   lanes[k].u_lane    fir_lane          delay-line and coefficient banks, complex
+                                        MAC, tap update
+   u_fir_combine      fir_combine       lane sum, rounding, saturation, bb ports
+   u_lms              lms_engine        noise estimate, window sums, tuning loop
+   u_registers        dsp_registers     configuration and status, ring handshake
+                                        (dsp_clk side)
+   u_ring             ring_node         frame pass-through, ring_clk registers,
+                                        ring handshake (ring_clk side)
+   =================  ================  ==========================================
+
+The wrappers ``sram_256x32``, ``clock_gate`` and ``sync_cell`` each hold one
+macro, one ``sky130_fd_sc_hd__sdlclkp_1`` cell or one two-stage synchronizer.
+
+3 Datapath arithmetic
+=====================
+
+The arithmetic below is exact. The reference model computes the same integers,
+and the testbench compares every output word with it. All values are two's
+complement unless stated. ``>>>`` is an arithmetic shift right (floor), and
+``sat(x, n)`` limits x to the n-bit signed range.
+
+3.1 Word count
+--------------
+
+Words are counted from the datapath restart (section 5.2). Word 0 is the first
+word that enters the mixer after the restart. The 4-bit word ``d[w]`` is read as
+a signed number from -8 to 7.
+
+3.2 NCO
+-------
+
+The phase of word w is ``phase[w] = (phase[w-1] + F) mod 2^24`` with
+``phase[0] = 0``, where F is the NCO_FREQ register. A write of NCO_FREQ takes
+effect without a restart. The table index is ``p = phase[23:14]`` (10 bits),
+its quadrant ``p[9:8]`` and its address ``a = p[7:0]``. The quarter-wave table
+holds 256 entries of 12 bits:
+
+.. math::
+
+   Q[a] = \mathrm{round}\left(2047 \sin\frac{2\pi (a + 0.5)}{1024}\right)
+
+.. table:: Sine by quadrant
+
+   ========  ==============
+   p[9:8]    sin(p)
+   ========  ==============
+   0         Q[a]
+   1         Q[255 - a]
+   2         -Q[a]
+   3         -Q[255 - a]
+   ========  ==============
+
+``cos(p) = sin((p + 256) mod 1024)``. Every table value lies in -2047 to 2047.
+
+3.3 Mixer
+---------
+
+``I[w] = d[w] * cos(p[w])`` and ``Q[w] = -(d[w] * sin(p[w]))``. Both are
+16-bit values and never saturate.
+
+3.4 CIC filter
+--------------
+
+Each of I and Q passes through four integrators and four combs with a
+differential delay of 1. The decimation R is 8 in wide and 16 in narrow.
+Integrators start from 0 at the restart and wrap modulo 2^32.
+
+- Integrators: ``v1[w] = v1[w-1] + u[w]``, then v2, v3 and v4 alike.
+- Decimation: sample n takes ``v4[R(n+1) - 1]``, so its last word is
+  ``w_n = R(n+1) - 1``.
+- Combs: ``z[n] = y[n] - y[n-1]``, four in series, each with ``y[-1] = 0``.
+- Output: ``c[n] = z4[n] >>> G``, with G = 12 in wide and 16 in narrow, taken
+  as 16 bits. The gain is R^4 = 2^G, so the output never exceeds 16384 in
+  magnitude.
+
+3.5 FIR filter
+--------------
+
+With L lanes the filter has ``N = S L`` taps, where the segment S is 16 in
+wide and 32 in narrow (N = 64 or 128 at L = 4). One output is formed after each
+odd CIC sample:
+
+.. math::
+
+   y[m] = \sum_{i=0}^{N-1} h[i]\, x[2m + 1 - i]
+
+where x is the complex CIC output c and h the 12-bit complex tap of the active
+page. The product is an ordinary complex product, ``(hI xI - hQ xQ) + j (hI xQ
++ hQ xI)``. The sum is exact. The output is
+``bb = sat((acc + 2^10) >>> 11, 16)`` for each of I and Q.
+
+Tap i belongs to lane ``k = i / S`` as its tap ``t = i mod S``.
+
+The first valid output is ``m0 = N/2 - 1``, the first whose samples are all
+from after the restart. Outputs before m0 are never marked valid. The output
+interval is ``2R`` cycles, which equals S: 16 in wide and 32 in narrow.
+
+3.6 Noise estimate and tuning loop
+----------------------------------
+
+The LMS engine works on the CIC output at the CIC rate.
+
+- Difference: ``e[n] = sat(c[n] - c[n-1], 16)`` for I and Q, with
+  ``c[-1] = 0``. Its high-pass response removes the channel at DC and keeps the
+  notch noise around it.
+- Window: ``W = 2^window_log2`` samples. Window j holds the samples
+  ``jW`` to ``jW + W - 1``, counted from the restart.
+- Window sums (48 bits): ``A[j] = sum eI[n-1] eQ[n]`` and
+  ``B[j] = sum eQ[n-1] eI[n]`` over the window, with ``e[-1] = 0``. Their
+  difference measures whether the residual noise lies above or below the notch
+  center, which is how far the NTF notch is off its tuned frequency.
+- NTF error: ``E[j] = A[j] - B[j]``, read back as ``sat(E[j], 32)``.
+- Tuning code: with tune_enable set, ``code = clamp(code + (E[j] >>> step_shift),
+  0, 2^32 - 1)`` once per window. The code is unsigned, and its value after a
+  dsp reset is 0x8000_0000.
+
+3.7 Tap adaptation
+------------------
+
+With adapt_enable set, each window also adapts every tap. The tap error is
+``g[j] = sat(E[j] >>> tap_shift, 8)``. A page word holds each component of a
+tap as a 16-bit value ``h16 = {tap[11:0], fraction[3:0]}``, of which the FIR
+filter uses the upper 12 bits. The update uses the samples of the sweep of
+output ``mu = (j+1) W / 2``, the output after the one that the window's last
+sample completes:
+
+.. math::
+
+   h16_I' &= \mathrm{sat}(h16_I + ((g\, x_I) >>> 8), 16) \\
+   h16_Q' &= \mathrm{sat}(h16_Q - ((g\, x_Q) >>> 8), 16)
+
+where ``x = x[2 mu + 1 - i]`` is the sample that the filter multiplies with tap
+i in that output. The updated taps are written into the shadow page, and the
+pages swap so that outputs from ``mu + 2`` on use them. window_log2 is at
+least 7, so W is at least N and mu always comes after the first valid output.
+
+4 Memories
+==========
+
+Each lane holds two 256x32 banks, each behind the ``sram_256x32`` wrapper.
+Port 0 is read-write and port 1 is read-only. Both ports of both banks are
+clocked by the lane's gated clock.
+
+.. table:: Bank use
+
+   ===========  ===========================  ==================================
+   Bank         Port 1                       Port 0
+   ===========  ===========================  ==================================
+   delay line   one tap read every cycle     one broadcast write per CIC sample
+   coefficient  one tap read every cycle     page copy, tap updates, ring access
+   ===========  ===========================  ==================================
+
+A delay-line word holds I in [15:0] and Q in [31:16]. Sample n is written to
+word ``n mod 256``. Every lane holds the same history, and lane k reads it at
+an offset of k segments.
+
+The coefficient bank map of one lane is given in the next table. s is the
+plan set (0 to 3) and t the tap of the lane's segment.
+
+.. table:: Coefficient bank map
+
+   ===========  ========================  =====================================
+   Words        Contents                  Written by
+   ===========  ========================  =====================================
+   48s + t      wide tap t (t < 16)       ring
+   48s + 16 + t narrow tap t (t < 32)     ring
+   192 + t      page 0, tap t             page copy, tap update
+   224 + t      page 1, tap t             page copy, tap update
+   ===========  ========================  =====================================
+
+A plan word holds the 12-bit I tap in [11:0] and the 12-bit Q tap in [23:12].
+Bits [31:24] are ignored. A page word has the same fields and holds the
+fraction bits of I in [27:24] and of Q in [31:28]. The page copy clears them.
+
+5 Control
+=========
+
+5.1 Output pipeline
+-------------------
+
+Cycle counts are in rising edges of dsp_clk. Word w is launched by the
+modulator at edge ``t_w``. The pipeline below is fixed in both modes, and
+``S + 21`` is the latency from the launch of a sample's last word to bb_valid.
+
+.. table:: Pipeline from the launch of word w
+
+   ======================================  =================
+   Step                                    Edge
+   ======================================  =================
+   capture on the falling edge             within cycle w
+   retime                                  t_w + 1
+   mixer product                           t_w + 2
+   integrators 1 to 4                      t_w + 3 to t_w + 6
+   combs 1 to 4 (last word of a sample)    t_w + 7 to t_w + 10
+   CIC output register c[n]                t_w + 11
+   difference e[n]                         t_w + 12
+   window products, two stages             t_w + 13, t_w + 14
+   window sums take the term               t_w + 15
+   delay-line write (lanes 0 and 1)        t_w + 13
+   delay-line write (lanes 2 and more)     t_w + 14
+   tap t read address taken by the bank    t_w + 14 + t
+   lane partial sums complete              t_w + 17 + S
+   bb_i, bb_q, bb_valid                    t_w + 21 + S
+   ======================================  =================
+
+5.2 Restart
+-----------
+
+The datapath restarts after a dsp reset, when the mode that it sees changes,
+when plan_select changes, when CONTROL.reload is written with 1 and when
+CONTROL.run rises. A restart clears every datapath register, the sample and
+window counts, the NCO phase and the window sums. It keeps the tuning code.
+The restart copies the selected plan set into both pages, makes page 0 active,
+and holds bb_valid low until output m0.
+
+After a dsp reset, let r be the first rising edge of dsp_clk at which dsp_rst_n
+is sampled high. Word 0 is the word launched at edge ``r + 2``.
+
+With CONTROL.run clear, the datapath is held in restart and the lane and LMS
+clock gates are closed except for coefficient accesses from the ring.
+
+5.3 Tuning loop
+---------------
+
+Window j ends at edge ``E[j]``, at which the window sums take the term of
+sample ``jW + W - 1``. The loop then takes four cycles, so that the new code is
+at mod_tune at ``E[j] + 4``. The steps are given in the next table.
+
+.. table:: Tuning loop
+
+   ===========  ==============================================
+   Edge         Register
+   ===========  ==============================================
+   E + 1        NTF error ``E[j] = A[j] - B[j]`` (no divider)
+   E + 2        step ``E[j] >>> step_shift``
+   E + 3        tuning code, added and clamped
+   E + 4        mod_tune
+   ===========  ==============================================
+
+The bound is 7 cycles, which leaves 3 in reserve. The last sample of window j
+completes output ``me = (j+1) W / 2 - 1``, whose bb_valid is at
+``E[j] + S + 6``, so a testbench can place E[j] from the outputs that it
+sees. A write of TUNE_CODE loads the code at once and reaches mod_tune one
+edge later.
+
+5.4 Page swap
+-------------
+
+The tap update for window j runs during the sweep of output mu. Lane k reads
+tap t at ``t_w + 14 + t`` (w the last word of sample ``2 mu + 1``), and writes
+its update into the shadow page at ``t_w + 19 + t``. The last write lands
+during the sweep of ``mu + 1``, so the swap takes effect at the start of the
+sweep of ``mu + 2``. This offset of two outputs is shorter than a window
+(W/2 outputs, at least 64). With adapt_enable clear there are no writes and no
+swap.
+
+5.5 Port-0 arbitration
+----------------------
+
+Port 0 of each coefficient bank serves three requesters in fixed priority:
+the page copy, then tap updates, then ring accesses. A ring access waits while
+a copy or an update pass holds the port.
+
+6 Clocks
+========
+
+6.1 Sources
+-----------
+
+.. table:: Clocks
+
+   ========  ===========  ================================================
+   Clock     Period       Source
+   ========  ===========  ================================================
+   clk_a     13.333 ns    modulator, with mod_data (wide)
+   clk_b     16.667 ns    same synthesizer, exclusive with clk_a (narrow)
+   scan_clk  40 ns        tester, shift only
+   ring_clk  100 ns       chip register ring, asynchronous
+   bb_clk    dsp_clk      forwarded from the dsp_clk tree
+   ========  ===========  ================================================
+
+Either of clk_a and clk_b may stop while it is not selected.
+
+6.2 Rate mux
+------------
+
+The rate select is a ring_clk register (RATE_SELECT), because ring_clk always
+runs while clk_a or clk_b may stop. ``rate_clock_mux`` gives
+``(clk_a AND enable_a) OR (clk_b AND enable_b)``. Each enable flop is clocked
+on the falling edge of its own clock, so that it changes only in that clock's
+low phase, and takes its request through a two-stage synchronizer in its clock
+together with the other clock's enable, so that it rises only when the other
+enable is low. The controller runs on ring_clk. On a change of the select it
+drops the request of the outgoing clock. If the outgoing enable is still high
+after 16 ring_clk cycles (1.6 us), the clock is taken as stopped and its enable
+is cleared directly. The controller then raises the request of the incoming
+clock. No phase of dsp_clk is shorter than 6.67 ns, the shorter half period,
+and a stopped clock cannot hang the block. MUX_STATUS gives the state.
+
+The datapath sees the mode through a dsp_clk synchronizer on enable_b, not on
+the select. It therefore restarts only after the incoming clock runs, and
+every word that it uses after the restart is at the new rate.
+
+6.3 Test mux
+------------
+
+``test_clock_mux`` selects scan_clk while scan_mode is 1. scan_mode clears the
+outgoing side's enable directly, because a stopped clock cannot clear it, and
+the incoming side enables at its own low phase through its own synchronizer.
+A short phase at scan entry or exit is allowed because a scan load or a dsp
+reset follows.
+
+6.4 Clock gates
+---------------
+
+The lane and LMS clocks pass through ``sky130_fd_sc_hd__sdlclkp_1`` gates with
+the test enable on scan_en. A lane gate is open while the datapath runs, while
+the dsp reset is asserted, and for a ring access to its coefficient bank. The
+LMS gate is open while the datapath runs and during the dsp reset.
+
+7 Resets
+========
+
+``dsp_rst_n`` resets the dsp_clk domain and ``ring_rst_n`` the ring node and
+the rate mux controller. The SRAM contents are never reset.
+
+.. table:: Resets
+
+   ==========  =======================  ==================  =====================
+   Reset       Assertion and release    Minimum low time    Clears
+   ==========  =======================  ==================  =====================
+   dsp_rst_n   both synchronized to     8 cycles of the     configuration,
+               dsp_clk (two stages)     running dsp_clk     datapath, tuning code,
+                                        (107 ns in wide,    dsp side of the ring
+                                        134 ns in narrow)   handshake
+   ring_rst_n  asynchronous assertion,  3 ring_clk cycles   ring node, frames in
+               release synchronized     (300 ns)            flight, rate select
+               to ring_clk                                  (back to wide), mux
+                                                            controller
+   ==========  =======================  ==================  =====================
+
+A dsp reset alone keeps the rate select and the ring node, and ring frames that
+it meets are not accepted. Because the assertion is synchronized, every
+register of the domain, the SRAM input registers and mod_tune change at a clock
+edge, so a reset never interrupts an SRAM write and never changes mod_tune
+inside the modulator's setup and hold window. The lane and LMS clock gates are
+open during the reset. dsp_clk must run during a dsp reset.
+
+A ring reset alone keeps every dsp_clk-domain register. It returns the rate
+select to wide, which the rate mux carries out like any switch, so a ring reset
+never cuts a clock phase. dsp_rst_n reaches neither mux.
+
+In scan mode (scan_mode = 1) each reset port drives its domain directly.
+
+8 Test
+======
+
+Scan ports stand in the RTL with scan_out tied low, and the flow replaces and
+stitches the flops. There are eight chains on dsp_clk and one on ring_clk, each
+beginning and ending on a rising-edge flop. The four falling-edge capture flops
+are not scanned, because scan_in's 20 ns budget leaves no time for a half-cycle
+path, but their retiming flops are. mod_tune is not scanned and holds its value
+while scan_mode is 1. The clock mux flops are not scanned, and no chain ends on
+the first stage of a synchronizer.

@@ -132,8 +132,8 @@ Integrators start from 0 at the restart and wrap modulo 2^32.
   ``w_n = R(n+1) - 1``.
 - Combs: ``z[n] = y[n] - y[n-1]``, four in series, each with ``y[-1] = 0``.
 - Output: ``c[n] = z4[n] >>> G``, with G = 12 in wide and 16 in narrow, taken
-  as 16 bits. The gain is R^4 = 2^G, so the output never exceeds 16384 in
-  magnitude.
+  as 16 bits. The gain is R^4 = 2^G, so the output never exceeds 16376
+  (8 times 2047) in magnitude.
 
 3.5 FIR filter
 --------------
@@ -168,7 +168,9 @@ The LMS engine works on the CIC output at the CIC rate.
 - Window: ``W = 2^window_log2`` samples. Window j holds the samples
   ``jW`` to ``jW + W - 1``, counted from the restart.
 - Window sums (48 bits): ``A[j] = sum eI[n-1] eQ[n]`` and
-  ``B[j] = sum eQ[n-1] eI[n]`` over the window, with ``e[-1] = 0``. Their
+  ``B[j] = sum eQ[n-1] eI[n]`` over the window. ``e[n-1]`` is the previous
+  sample also across a window boundary, and ``e[-1] = 0`` only at the
+  restart. Their
   difference measures whether the residual noise lies above or below the notch
   center, which is how far the NTF notch is off its tuned frequency.
 - NTF error: ``E[j] = A[j] - B[j]``, read back as ``sat(E[j], 32)``.
@@ -221,14 +223,14 @@ plan set (0 to 3) and t the tap of the lane's segment.
 
 .. table:: Coefficient bank map
 
-   ===========  ========================  =====================================
-   Words        Contents                  Written by
-   ===========  ========================  =====================================
-   48s + t      wide tap t (t < 16)       ring
-   48s + 16 + t narrow tap t (t < 32)     ring
-   192 + t      page 0, tap t             page copy, tap update
-   224 + t      page 1, tap t             page copy, tap update
-   ===========  ========================  =====================================
+   =============  ========================  =====================================
+   Words          Contents                  Written by
+   =============  ========================  =====================================
+   48s + t        wide tap t (t < 16)       ring
+   48s + 16 + t   narrow tap t (t < 32)     ring
+   192 + t        page 0, tap t             page copy, tap update
+   224 + t        page 1, tap t             page copy, tap update
+   =============  ========================  =====================================
 
 A plan word holds the 12-bit I tap in [11:0] and the 12-bit Q tap in [23:12].
 Bits [31:24] are ignored. A page word has the same fields and holds the
@@ -276,7 +278,9 @@ The restart copies the selected plan set into both pages, makes page 0 active,
 and holds bb_valid low until output m0.
 
 After a dsp reset, let r be the first rising edge of dsp_clk at which dsp_rst_n
-is sampled high. Word 0 is the word launched at edge ``r + 2``.
+is sampled high. Word 0 is the word launched at edge ``r + 2``. The mode
+register follows its synchronizer during the reset, so a reset in narrow
+restarts once, in narrow.
 
 With CONTROL.run clear, the datapath is held in restart and the lane and LMS
 clock gates are closed except for coefficient accesses from the ring.

@@ -64,7 +64,7 @@ is timed against bb_clk at its pin.
 
 mod_data is captured on the falling edge of dsp_clk. bb_i and bb_q change only
 at the rising edge of bb_clk at which bb_valid rises, and hold until the next
-output. mod_tune changes only at a rising edge of dsp_clk, and holds while
+output. A dsp reset clears them to 0. mod_tune changes only at a rising edge of dsp_clk, and holds while
 scan_mode is 1.
 
 3 Ring protocol
@@ -100,6 +100,12 @@ beats 2 and 3. Beats 2 and 3 of a write, and of a read that is not accepted,
 pass unchanged. A start beat inside a frame begins a new frame, and the
 earlier frame passes unchanged.
 
+Frame cycle c is the ring_clk cycle in which ring_in carries beat c of the
+frame, the header being cycle 0. The node marks the frame served once its four
+beats are in (cycle 4), and the frame leaves ring_out in cycles 24 to 27. Beats
+that enter during a ring reset, or within two ring_clk cycles of its release,
+are dropped.
+
 3.2 Access to the dsp_clk domain
 --------------------------------
 
@@ -126,8 +132,11 @@ of the handshake, and the dsp side answers nothing until it has seen the
 request low, so no request of before the reset executes after it.
 
 At 60 MHz the dsp side has about 90 cycles between the request and the
-deadline. Frames to this node that follow each other closer than 32 ring_clk
-cycles are generally not accepted.
+deadline. A handshake needs the previous one to be past its frame cycle 20 and
+idle on both sides, so frames to this node that follow each other closer than
+20 ring_clk cycles are not accepted. Only RATE_SELECT and MUX_STATUS are
+served in the ring_clk domain, and every other address, unmapped ones
+included, takes the handshake.
 
 4 Registers
 ===========
@@ -165,7 +174,10 @@ accepted, reads 0 and has no effect.
                                                          0x1000 + 256 k + a
    =======  ============  ======  ========  ===========  =================================
 
-window_log2 values below 7 act as 7 and values above 14 act as 14. A
+window_log2 values below 7 act as 7 and values above 14 act as 14, and
+LMS_CONFIG reads back as written. NTF_ERROR keeps the last window's value
+across a restart, and only a dsp reset clears it. The window count counts the
+windows completed since the restart, modulo 256. A
 COEFFICIENT write reaches only words 0 to 191 (the plan sets). A write of a
 page word is accepted and has no effect, and a read of any word returns it.
 A COEFFICIENT access of a lane that does not exist is unmapped. A plan set

@@ -19,17 +19,17 @@ the channel, steps the modulator's 32-bit loop-filter tuning code and adapts the
 FIR filter's compensation taps. A register ring node gives the chip access to
 the configuration registers and to the coefficient banks.
 
-The block is one flat level in sky130hd with four MAC lanes and eight
-``sky130_sram_1kbyte_1rw1r_32x256_8`` macros. It runs in three modes on one
-layout.
+The block is one flat level in sky130hd with three MAC lanes and six
+``sky130_sram_1kbyte_1rw1r_32x256_8`` macros. The lane count L was set to 3
+after the first synthesis (section 9). It runs in three modes on one layout.
 
 .. table:: Modes
 
    ======  ==========  ==========  ========================================
    Mode    dsp_clk     Period      Use
    ======  ==========  ==========  ========================================
-   wide    clk_a       13.333 ns   decimation 16, 64-tap FIR filter
-   narrow  clk_b       16.667 ns   decimation 32, 128-tap FIR filter
+   wide    clk_a       13.333 ns   decimation 16, 48-tap FIR filter
+   narrow  clk_b       16.667 ns   decimation 32, 96-tap FIR filter
    shift   scan_clk    40 ns       scan load and unload
    ======  ==========  ==========  ========================================
 
@@ -139,7 +139,7 @@ Integrators start from 0 at the restart and wrap modulo 2^32.
 --------------
 
 With L lanes the filter has ``N = S L`` taps, where the segment S is 16 in
-wide and 32 in narrow (N = 64 or 128 at L = 4). One output is formed after each
+wide and 32 in narrow (N = 48 or 96 at L = 3). One output is formed after each
 odd CIC sample:
 
 .. math::
@@ -307,7 +307,8 @@ The bound is 7 cycles, which leaves 3 in reserve. The last sample of window j
 completes output ``me = (j+1) W / 2 - 1``, whose bb_valid is at
 ``E[j] + S + 6``, so a testbench can place E[j] from the outputs that it
 sees. A write of TUNE_CODE loads the code at once and reaches mod_tune one
-edge later.
+edge later. The LMS clock gate opens for those two edges also while
+CONTROL.run is clear.
 
 5.4 Page swap
 -------------
@@ -361,7 +362,11 @@ drops the request of the outgoing clock. If the outgoing enable is still high
 after 16 ring_clk cycles (1.6 us), the clock is taken as stopped and its enable
 is cleared directly. The controller then raises the request of the incoming
 clock. No phase of dsp_clk is shorter than 6.67 ns, the shorter half period,
-and a stopped clock cannot hang the block. MUX_STATUS gives the state.
+and a stopped clock cannot hang the block. MUX_STATUS gives the state. The
+timeout counts from the ring_clk edge at which the outgoing request drops. A
+switch takes about 0.8 us, and about 2.0 us with the outgoing clock stopped.
+While a clock is deselected its enable flop and request synchronizer are held
+clear, so that a clock which restarts while deselected stays off.
 
 The datapath sees the mode through a dsp_clk synchronizer on enable_b, not on
 the select. It therefore restarts only after the incoming clock runs, and

@@ -9,7 +9,7 @@ from dataclasses import dataclass, field
 # Constants
 # =============================================================================
 
-LANES            = 4
+LANES            = 3
 BANK_WORDS       = 256
 DELAY_WORDS      = 256
 PLAN_STRIDE      = 48

@@ -1,0 +1,213 @@
+// =============================================================================
+// rate_clock_mux.v : glitch-free clk_a / clk_b mux with ring_clk controller
+// =============================================================================
+
+module rate_clock_mux (
+    input  wire       clk_a,
+    input  wire       clk_b,
+    input  wire       ring_clk,
+    input  wire       ring_reset_n,
+    input  wire       rate_select,
+    output wire       func_clk,
+    output wire       enable_a,
+    output wire       enable_b,
+    output wire [3:0] mux_status
+);
+
+    // -------------------------------------------------------------------------
+    // Controller on ring_clk
+    // -------------------------------------------------------------------------
+
+    localparam [1:0] STATE_IDLE  = 2'd0;
+    localparam [1:0] STATE_DROP  = 2'd1;
+    localparam [1:0] STATE_RAISE = 2'd2;
+
+    // An enable seen low this many cycles after its request fell has really
+    // fallen, because the ring_clk synchronizer lags by two cycles.
+    localparam [4:0] SETTLE_CYCLES  = 5'd3;
+    localparam [4:0] TIMEOUT_CYCLES = 5'd15;
+
+    reg  [1:0] state;
+    reg  [4:0] timer;
+    reg        selected_b;
+    reg        request_a;
+    reg        request_b;
+    reg        clear_a_n;
+    reg        clear_b_n;
+    reg        timed_out;
+
+    wire       enable_a_ring;
+    wire       enable_b_ring;
+
+    sync_cell u_enable_a_to_ring (
+        .clk (ring_clk),
+        .d   (enable_a),
+        .q   (enable_a_ring)
+    );
+
+    sync_cell u_enable_b_to_ring (
+        .clk (ring_clk),
+        .d   (enable_b),
+        .q   (enable_b_ring)
+    );
+
+    wire outgoing_enabled = selected_b ? enable_a_ring : enable_b_ring;
+    wire incoming_enabled = selected_b ? enable_b_ring : enable_a_ring;
+    wire select_changed   = rate_select != selected_b;
+    wire outgoing_off     = (timer >= SETTLE_CYCLES) && !outgoing_enabled;
+    wire outgoing_stopped = timer == TIMEOUT_CYCLES;
+
+    // A reset wants clk_a at once and leaves both clears released, so the
+    // interlock below carries out the change without touching a running phase.
+    // The outgoing side is cleared directly only once it is off or timed out,
+    // and stays cleared while deselected, so no stale synchronizer state can
+    // enable it when its clock restarts.
+    always @(posedge ring_clk or negedge ring_reset_n) begin
+        if (!ring_reset_n) begin
+            state      <= STATE_DROP;
+            timer      <= 5'd0;
+            selected_b <= 1'b0;
+            request_a  <= 1'b1;
+            request_b  <= 1'b0;
+            clear_a_n  <= 1'b1;
+            clear_b_n  <= 1'b1;
+            timed_out  <= 1'b0;
+        end else begin
+            case (state)
+                STATE_DROP: begin
+                    timer <= timer + 5'd1;
+                    if (outgoing_off || outgoing_stopped) begin
+                        state <= STATE_RAISE;
+                        if (selected_b) begin
+                            clear_a_n <= 1'b0;
+                            clear_b_n <= 1'b1;
+                            request_b <= 1'b1;
+                        end else begin
+                            clear_b_n <= 1'b0;
+                            clear_a_n <= 1'b1;
+                            request_a <= 1'b1;
+                        end
+                        if (!outgoing_off) begin
+                            timed_out <= 1'b1;
+                        end
+                    end
+                end
+
+                default: begin
+                    if (select_changed) begin
+                        state      <= STATE_DROP;
+                        timer      <= 5'd0;
+                        selected_b <= rate_select;
+                        request_a  <= 1'b0;
+                        request_b  <= 1'b0;
+                        timed_out  <= 1'b0;
+                    end else if (state == STATE_RAISE && incoming_enabled) begin
+                        state <= STATE_IDLE;
+                    end
+                end
+            endcase
+        end
+    end
+
+    assign mux_status = {timed_out, state != STATE_IDLE, enable_b_ring, enable_a_ring};
+
+    // -------------------------------------------------------------------------
+    // clk_a side
+    // -------------------------------------------------------------------------
+
+    wire request_a_meta;
+    wire request_a_synced;
+    wire enable_b_at_a;
+
+    sky130_fd_sc_hd__dfrtp_1 u_request_a_meta (
+        .CLK     (clk_a),
+        .D       (request_a),
+        .RESET_B (clear_a_n),
+        .Q       (request_a_meta)
+    );
+
+    sky130_fd_sc_hd__dfrtp_1 u_request_a_sync (
+        .CLK     (clk_a),
+        .D       (request_a_meta),
+        .RESET_B (clear_a_n),
+        .Q       (request_a_synced)
+    );
+
+    sync_cell u_enable_b_to_a (
+        .clk (clk_a),
+        .d   (enable_b),
+        .q   (enable_b_at_a)
+    );
+
+    wire next_enable_a = request_a_synced & ~enable_b_at_a;
+
+    sky130_fd_sc_hd__dfrtn_1 u_enable_a (
+        .CLK_N   (clk_a),
+        .D       (next_enable_a),
+        .RESET_B (clear_a_n),
+        .Q       (enable_a)
+    );
+
+    // -------------------------------------------------------------------------
+    // clk_b side
+    // -------------------------------------------------------------------------
+
+    wire request_b_meta;
+    wire request_b_synced;
+    wire enable_a_at_b;
+
+    sky130_fd_sc_hd__dfrtp_1 u_request_b_meta (
+        .CLK     (clk_b),
+        .D       (request_b),
+        .RESET_B (clear_b_n),
+        .Q       (request_b_meta)
+    );
+
+    sky130_fd_sc_hd__dfrtp_1 u_request_b_sync (
+        .CLK     (clk_b),
+        .D       (request_b_meta),
+        .RESET_B (clear_b_n),
+        .Q       (request_b_synced)
+    );
+
+    sync_cell u_enable_a_to_b (
+        .clk (clk_b),
+        .d   (enable_a),
+        .q   (enable_a_at_b)
+    );
+
+    wire next_enable_b = request_b_synced & ~enable_a_at_b;
+
+    sky130_fd_sc_hd__dfrtn_1 u_enable_b (
+        .CLK_N   (clk_b),
+        .D       (next_enable_b),
+        .RESET_B (clear_b_n),
+        .Q       (enable_b)
+    );
+
+    // -------------------------------------------------------------------------
+    // Gating and combining
+    // -------------------------------------------------------------------------
+
+    wire gated_a;
+    wire gated_b;
+
+    sky130_fd_sc_hd__and2_4 u_gate_a (
+        .A (clk_a),
+        .B (enable_a),
+        .X (gated_a)
+    );
+
+    sky130_fd_sc_hd__and2_4 u_gate_b (
+        .A (clk_b),
+        .B (enable_b),
+        .X (gated_b)
+    );
+
+    sky130_fd_sc_hd__or2_4 u_combine (
+        .A (gated_a),
+        .B (gated_b),
+        .X (func_clk)
+    );
+
+endmodule

@@ -1,0 +1,1133 @@
+// =============================================================================
+// mondego_dec_tests.svh : test sequences of the mondego_dec testbench
+// =============================================================================
+
+  // ---------------------------------------------------------------------------
+  // Helpers
+  // ---------------------------------------------------------------------------
+
+  // Long tests run in parts, each in a process of its own
+  int  part_running = 0;
+  bit  part_done    = 1'b0;
+
+  task automatic run_part(input int number);
+    part_done    = 1'b0;
+    part_running = number;
+    while (!part_done)
+      @(part_done);
+    part_running = 0;
+  endtask
+
+  bit [31:0] tune_value;
+  bit [15:0] unmapped [12] = '{16'h0007, 16'h0008, 16'h00FF, 16'h0102, 16'h01FF, 16'h0800,
+                               16'h0FFF, 16'h1400, 16'h1FFF, 16'h2000, 16'h8001, 16'hFFFF};
+
+  function automatic bit [15:0] other_header(bit [3:0] node, bit [1:0] command, bit served, bit accepted);
+    return {node, command, served, accepted, 8'(next_random(random_test))};
+  endfunction
+
+  // Queues a frame to this node at once, ignoring the gap rule
+  task automatic node_send_now(input bit write, input bit [15:0] address, input bit [31:0] data, output int id);
+    ring_send(node_header(write), address, data[31:16], data[15:0], id);
+    last_node_cycle = ring_cycle;
+    frames_to_node++;
+  endtask
+
+  task automatic wait_frame_started(input int id);
+    while (frame_cycle[id] < 0)
+      #(5.0);
+  endtask
+
+  // Returns within ring cycle c, 1 ns after its edge or later
+  task automatic wait_cycle(input longint c);
+    while (ring_cycle < c)
+      ring_align();
+  endtask
+
+  task automatic check_reset_values_job();
+    bit [31:0] status;
+    reg_expect(ERROR_ADDRESS, 32'h0);
+    reg_expect(TUNE_ADDRESS, TUNE_RESET);
+    reg_read(STATUS_ADDRESS, status);
+    if (status[0] != datapath_narrow || status[2] != 1'b0 || status[15:8] != 8'h00)
+      fail($sformatf("STATUS reads %h after a dsp reset, expected narrow %0d, page 0, window count 0", status, datapath_narrow));
+    reg_expect(CONTROL_ADDRESS, CONTROL_RESET);
+    reg_expect(NCO_ADDRESS, NCO_RESET);
+    reg_expect(LMS_ADDRESS, LMS_RESET);
+    reg_expect(ID_ADDRESS, ID_VALUE);
+    reg_expect(RATE_ADDRESS, 32'h0);
+    reg_expect(MUX_ADDRESS, 32'h1);
+  endtask
+
+  // Random activity on every input ahead of the first reset
+  task automatic random_start();
+    int id;
+    ring_blind = 1'b1;
+    repeat (pick(8, 20)) begin
+      #(pick(20, 200) * 1.0);
+      scan_en   = 1'(pick(0, 1));
+      dsp_rst_n = 1'(pick(0, 1));
+      if (pick(0, 3) == 0)
+        ring_send(16'(next_random(random_test)), 16'(next_random(random_test)), 16'(next_random(random_test)),
+                  16'(next_random(random_test)), id);
+    end
+    scan_en = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // wide: sustained workload against the wide vectors
+  // ---------------------------------------------------------------------------
+
+  task automatic test_wide();
+    longint last_edge;
+    longint outputs_expected;
+    longint windows_expected;
+    longint checked_window;
+    watchdog_us = 2500.0;
+    load_vectors("wide");
+    init_block();
+    load_plan_words(0, 0, 47, 1'b1);
+
+    step("vector epoch");
+    word_source = WORDS_VECTOR;
+    dsp_reset();
+    epoch_vector     = 1'b1;
+    vector_seen      = 0;
+    max_interval     = 0;
+    max_tune_latency = 0;
+    print_figure("workload_start_ns", $floor($realtime));
+    outputs_expected = vector_words >= 128 * lanes ? (vector_words - 128 * lanes) / 16 + 1 : 0;
+    windows_expected = vector_words / (8 * 256);
+    if (outputs_expected != vector_outputs)
+      fail($sformatf("expect.hex holds %0d outputs, while %0d words give %0d", vector_outputs, vector_words, outputs_expected));
+    if (windows_expected != vector_windows)
+      fail($sformatf("tune.hex holds %0d windows, while %0d words give %0d", vector_windows, vector_words, windows_expected));
+    last_edge = model.start_edge + model.output_last_word(model.first_output + vector_outputs - 1) + 21 + 16;
+
+    step("register reads once per window");
+    checked_window = -1;
+    while (edge_count < last_edge + 4) begin
+      if (model.windows_done != checked_window && model.windows_done > 0 && edge_count + 2200 < last_edge) begin
+        checked_window = model.windows_done;
+        check_status_registers();
+      end
+      else
+        wait_dsp_edges(16, "dsp_clk stopped during the workload");
+    end
+    print_figure("workload_end_ns", $floor($realtime));
+
+    if (vector_seen != vector_outputs)
+      fail($sformatf("%0d of the %0d vector outputs were seen", vector_seen, vector_outputs));
+    if (max_interval != 16)
+      fail($sformatf("longest output interval %0d cycles, expected 16", max_interval));
+    if (max_tune_latency == 0 && vector_windows > 0)
+      fail("no change of the tuning code was seen");
+    if (max_tune_latency > 7)
+      fail($sformatf("tuning latency %0d cycles exceeds 7", max_tune_latency));
+    print_figure("wide_cycles_per_output", max_interval);
+    print_figure("tune_latency_cycles", max_tune_latency);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // narrow: narrow vectors, then fast adaptation with large tap steps
+  // ---------------------------------------------------------------------------
+
+  task automatic test_narrow();
+    longint last_edge;
+    longint checked_window;
+    longint narrow_interval;
+    watchdog_us = 2500.0;
+    load_vectors("narrow");
+    init_block();
+    write_rate(1'b1);
+    wait_switch(4'b0010);
+    wait_outputs(2, 6000);
+    load_plan_words(0, 0, 47, 1'b1);
+
+    step("vector epoch");
+    word_source = WORDS_VECTOR;
+    dsp_reset();
+    epoch_vector     = 1'b1;
+    vector_seen      = 0;
+    max_interval     = 0;
+    max_tune_latency = 0;
+    last_edge = model.start_edge + model.output_last_word(model.first_output + vector_outputs - 1) + 21 + 32;
+    if ((vector_words >= 512 * lanes ? (vector_words - 512 * lanes) / 32 + 1 : 0) != vector_outputs)
+      fail($sformatf("expect.hex holds %0d outputs for %0d narrow words", vector_outputs, vector_words));
+    checked_window = -1;
+    while (edge_count < last_edge + 4) begin
+      if (model.windows_done != checked_window && model.windows_done > 0 && edge_count + 2200 < last_edge) begin
+        checked_window = model.windows_done;
+        check_status_registers();
+      end
+      else
+        wait_dsp_edges(16, "dsp_clk stopped during the narrow workload");
+    end
+    if (vector_seen != vector_outputs)
+      fail($sformatf("%0d of the %0d vector outputs were seen", vector_seen, vector_outputs));
+    if (max_interval != 32)
+      fail($sformatf("longest output interval %0d cycles, expected 32", max_interval));
+    narrow_interval = max_interval;
+
+    step("short windows and large tap steps, so that every page swap shows in the outputs");
+    word_source = WORDS_BLOCKS;
+    write_control(32'h0000_0006);
+    reg_write(LMS_ADDRESS, 32'h0006_0C07);
+    write_control(32'h0000_0007);
+    wait_outputs(4, 6000);
+    for (int w = 0; w < 4; w++) begin
+      wait_edge(model.window_end_edge(model.windows_done) + 8);
+      wait_mid_window();
+      check_pages(1'b1);
+    end
+    print_figure("narrow_cycles_per_output", narrow_interval);
+  endtask
+
+  // Reads a few page words of every lane and compares them with the model
+  task automatic check_pages_job(input bit with_status);
+    bit [31:0] data;
+    int        t;
+    if (check_state != CHECK_RUN || !model.taps_known)
+      return;
+    for (int k = 0; k < lanes; k++) begin
+      t = pick(0, model.segment - 1);
+      for (int p = 0; p < 2; p++) begin
+        wait_mid_window();
+        reg_read(coef_address(k, 192 + 32 * p + t), data);
+        if (data != model.page_word(p, k * model.segment + t))
+          fail($sformatf("page %0d word of lane %0d tap %0d reads %h, expected %h",
+                         p, k, t, data, model.page_word(p, k * model.segment + t)));
+      end
+    end
+    if (with_status)
+      check_status_registers();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // switch: four wide-narrow-wide switches at random times
+  // ---------------------------------------------------------------------------
+
+  task automatic test_switch();
+    watchdog_us = 3000.0;
+    init_block();
+    load_plan_words(0, 0, 47, 1'b0);
+    dsp_reset();
+    wait_outputs(4);
+    max_recovery = 0;
+    for (int round = 0; round < 4; round++) begin
+      #(pick(1500, 20000) * 1.0);
+      write_rate(1'b1);
+      wait_outputs(3, 6000);
+      dsp_period = period_b;
+      if (round == 1) begin
+        dsp_reset(8);
+        wait_outputs(2, 6000);
+      end
+      #(pick(1500, 20000) * 1.0);
+      if (round == 2) begin
+        expect_restart(1'b0);
+        switch_edge = edge_count;
+        ring_reset(3);
+      end
+      else
+        write_rate(1'b0);
+      wait_outputs(3, 6000);
+      dsp_period = period_a;
+    end
+    reg_expect(MUX_ADDRESS, 32'h1);
+    if (max_recovery == 0)
+      fail("no switch recovery was measured");
+    print_figure("switch_recovery_cycles", max_recovery);
+    print_figure("min_dsp_clk_phase_ns", min_phase);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // resets: each reset alone, together, at minimum length, inside transfers
+  // ---------------------------------------------------------------------------
+
+  task automatic resets_part_1();
+    step("random start, then both resets");
+    random_start();
+    init_block();
+    check_reset_values();
+    load_plan_words(0, 0, 15, 1'b0);
+    dsp_reset();
+    wait_outputs(4);
+  endtask
+
+  task automatic resets_part_2();
+    int        id;
+    bit        accepted;
+    bit [31:0] data;
+
+    step("dsp reset alone in mid-traffic, read in the first ring cycle after it");
+    write_control(32'h0000_0003);
+    write_tune_code(32'h7FFF_FFF0);
+    write_control(32'h0000_0002);
+    reg_write(NCO_ADDRESS, 32'h0000_0000);
+    write_control(32'h0000_0003);
+    wait_outputs(2);
+    dsp_reset(8);
+    ring_align();
+    node_send_now(1'b0, CONTROL_ADDRESS, 32'h0, id);
+    node_result(id, "read of CONTROL in the first cycle after a dsp reset", accepted, data);
+    if (!accepted || data != CONTROL_RESET)
+      fail($sformatf("CONTROL read after a dsp reset: accepted %0d, data %h, expected %h", accepted, data, CONTROL_RESET));
+    reg_expect(NCO_ADDRESS, NCO_RESET);
+    reg_expect(TUNE_ADDRESS, TUNE_RESET);
+    wait_outputs(4);
+
+    step("dsp reset alone, write in the first ring cycle after it");
+    dsp_reset(8);
+    ring_align();
+    node_send_now(1'b1, LMS_ADDRESS, 32'h001C_1009, id);
+    node_result(id, "write of LMS_CONFIG in the first cycle after a dsp reset", accepted, data);
+    if (!accepted)
+      fail("LMS_CONFIG write in the first cycle after a dsp reset not accepted");
+    reg_expect(LMS_ADDRESS, 32'h001C_1009);
+    dsp_reset(8);
+    wait_outputs(4);
+  endtask
+
+  task automatic resets_part_3();
+    int        id;
+    int        next_id;
+    bit        accepted;
+    bit [31:0] data;
+    longint    header;
+
+    step("ring reset alone in mid-traffic: the datapath runs on, the dsp registers stay");
+    write_control(32'h0000_0005);
+    node_send(1'b0, ID_ADDRESS, 32'h0, id);
+    wait_frame_started(id);
+    wait_cycle(frame_cycle[id] + 6);
+    #(5.0);
+    ring_reset_assert();
+    ring_reset_release(3);
+    node_send_now(1'b0, CONTROL_ADDRESS, 32'h0, next_id);
+    ring_wait(id);
+    if (frame_state[id] != FRAME_LOST)
+      fail($sformatf("frame in flight at a ring reset came out (state %0d)", frame_state[id]));
+    id = next_id;
+    ring_wait(id);
+    note($sformatf("read %0d cycles after the ring reset: state %0d (1 served, 3 lost, 4 unknown), header %h",
+                   frame_cycle[id] - ring_release_cycle, frame_state[id], frame_header[id]));
+    wait_ring(8);
+    reg_expect(CONTROL_ADDRESS, 32'h0000_0005);
+    reg_expect(RATE_ADDRESS, 32'h0);
+    reg_expect(MUX_ADDRESS, 32'h1);
+    wait_outputs(epoch_outputs + 2);
+
+    step("both resets together at their minimum lengths");
+    fork
+      dsp_reset(8);
+      ring_reset(3);
+    join
+    ring_align();
+    node_send_now(1'b0, CONTROL_ADDRESS, 32'h0, id);
+    ring_wait(id);
+    note($sformatf("read %0d cycles after both resets: state %0d, header %h", frame_cycle[id] - ring_release_cycle,
+                   frame_state[id], frame_header[id]));
+    wait_ring(8);
+    check_reset_values();
+    wait_outputs(4);
+
+    step("a write of CONTROL with a dsp reset covering the whole frame");
+    dsp_reset_assert();
+    node_send_now(1'b1, NCO_ADDRESS, 32'h0012_3456, id);
+    node_result(id, "write during a dsp reset", accepted, data);
+    if (accepted)
+      fail("write during a dsp reset was accepted");
+    dsp_reset_release(8);
+    wait_ring(40);
+    reg_expect(NCO_ADDRESS, NCO_RESET);
+  endtask
+
+  task automatic resets_part_4();
+    int        id;
+    bit        accepted;
+    bit [31:0] data;
+    bit [31:0] old_value;
+    bit [31:0] new_value;
+    longint    header;
+
+    step("dsp reset in each ring cycle of a write transfer");
+    loose_epochs = 1'b1;
+    for (int k = 0; k < 28; k++) begin
+      bit use_register;
+      use_register = k % 2 == 1;
+      old_value    = {8'h00, 24'(next_random(random_test))};
+      new_value    = {8'h00, 24'(next_random(random_test))};
+      if (!use_register)
+        coef_write(k % lanes, 100 + k, old_value);
+      node_send(1'b1, use_register ? NCO_ADDRESS : coef_address(k % lanes, 100 + k), new_value, id);
+      wait_frame_started(id);
+      header = frame_cycle[id];
+      wait_cycle(header + k);
+      dsp_reset(8);
+      node_result(id, $sformatf("write with a dsp reset in frame cycle %0d", k), accepted, data);
+      if (use_register) begin
+        reg_read(NCO_ADDRESS, data);
+        if (!accepted && data != NCO_RESET)
+          fail($sformatf("NCO_FREQ write not accepted (dsp reset in frame cycle %0d) but reads %h", k, data));
+        else if (data != NCO_RESET && data != (new_value & 32'h00FF_FFFF))
+          fail($sformatf("NCO_FREQ reads %h after a dsp reset in frame cycle %0d", data, k));
+        mirror_nco = data;
+        if (data != NCO_RESET) begin
+          wait_ring(8);
+          dsp_reset(8);
+        end
+      end
+      else begin
+        reg_read(coef_address(k % lanes, 100 + k), data);
+        if (!accepted && data != old_value)
+          fail($sformatf("coefficient write not accepted (dsp reset in frame cycle %0d) but the word reads %h, old %h",
+                         k, data, old_value));
+        else if (data != old_value && data != new_value)
+          fail($sformatf("coefficient word reads %h after a dsp reset in frame cycle %0d, neither %h nor %h",
+                         data, k, old_value, new_value));
+        coef_mirror[k % lanes][100 + k] = data;
+      end
+    end
+  endtask
+
+  task automatic resets_part_5();
+    int        id;
+    bit [31:0] data;
+    bit [31:0] old_value;
+    bit [31:0] new_value;
+    longint    header;
+
+    step("ring reset in each ring cycle of a write transfer");
+    for (int k = 0; k < 28; k++) begin
+      old_value = {8'h00, 24'(next_random(random_test))};
+      new_value = {8'h00, 24'(next_random(random_test))};
+      coef_write(k % lanes, 140 + k, old_value);
+      node_send(1'b1, coef_address(k % lanes, 140 + k), new_value, id);
+      wait_frame_started(id);
+      header = frame_cycle[id];
+      wait_cycle(header + k);
+      #(5.0);
+      ring_reset_assert();
+      ring_reset_release(3);
+      ring_wait(id);
+      if (frame_state[id] != FRAME_LOST)
+        fail($sformatf("frame with a ring reset in frame cycle %0d came out (state %0d)", k, frame_state[id]));
+      wait_ring(8);
+      reg_read(coef_address(k % lanes, 140 + k), data);
+      if (k < 4 && data != old_value)
+        fail($sformatf("ring reset in frame cycle %0d, ahead of the request: the word reads %h, old %h", k, data, old_value));
+      else if (data != old_value && data != new_value)
+        fail($sformatf("coefficient word reads %h after a ring reset in frame cycle %0d", data, k));
+      wait_ring(40);
+      coef_expect_value(k % lanes, 140 + k, data);
+      coef_mirror[k % lanes][140 + k] = data;
+    end
+
+    step("plan words and outputs after all resets");
+    loose_epochs = 1'b0;
+    dsp_reset(8);
+    wait_outputs(8);
+    for (int k = 0; k < lanes; k++)
+      coef_expect(k, pick(0, 15));
+    check_dsp_registers();
+  endtask
+
+  task automatic test_resets();
+    watchdog_us = 3500.0;
+    run_part(11);
+    run_part(12);
+    run_part(13);
+    run_part(14);
+    run_part(15);
+  endtask
+
+  initial begin
+    while (part_running != 11)
+      @(part_running);
+    resets_part_1();
+    part_done = 1'b1;
+  end
+
+  initial begin
+    while (part_running != 12)
+      @(part_running);
+    resets_part_2();
+    part_done = 1'b1;
+  end
+
+  initial begin
+    while (part_running != 13)
+      @(part_running);
+    resets_part_3();
+    part_done = 1'b1;
+  end
+
+  initial begin
+    while (part_running != 14)
+      @(part_running);
+    resets_part_4();
+    part_done = 1'b1;
+  end
+
+  initial begin
+    while (part_running != 15)
+      @(part_running);
+    resets_part_5();
+    part_done = 1'b1;
+  end
+
+  task automatic coef_expect_value(input int lane, input int word, input bit [31:0] value);
+    reg_expect(coef_address(lane, word), value);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // ring: registers, pass-through, coefficient access, frame spacing
+  // ---------------------------------------------------------------------------
+
+  task automatic ring_part_1();
+    init_block();
+    check_reset_values();
+
+    step("coefficient words and their readback");
+    load_plan_words(0, 0, 15, 1'b0);
+    for (int k = 0; k < lanes; k++)
+      for (int n = 0; n < 3; n++)
+        coef_expect(k, pick(0, 15));
+  endtask
+
+  task automatic ring_part_2();
+    bit        accepted;
+    bit [31:0] data;
+    bit [31:0] previous;
+    bit [31:0] value;
+
+    step("registers while the datapath is held");
+    write_control(32'h0000_0036);
+    wait_dsp_edges(400, "dsp_clk stopped");
+    reg_read(STATUS_ADDRESS, data);
+    if (data[3] != 1'b1 || data[1] != 1'b0)
+      fail($sformatf("STATUS reads %h with CONTROL.run clear, expected restart in progress and no valid output", data));
+    reg_write(CONTROL_ADDRESS, 32'hFFFF_FEFE);
+    reg_expect(CONTROL_ADDRESS, 32'h0000_0036);
+    reg_write(CONTROL_ADDRESS, 32'h0000_0120);
+    reg_expect(CONTROL_ADDRESS, 32'h0000_0020);
+    reg_write(NCO_ADDRESS, 32'hFFFF_FFFF);
+    reg_expect(NCO_ADDRESS, 32'h00FF_FFFF);
+    reg_write(NCO_ADDRESS, 32'h5AA5_A55A);
+    reg_expect(NCO_ADDRESS, 32'h00A5_A55A);
+    reg_write(LMS_ADDRESS, 32'hFFFF_FFFF);
+    reg_expect(LMS_ADDRESS, 32'h003F_3F0F);
+    reg_write(LMS_ADDRESS, 32'hA5C3_96E1);
+    reg_expect(LMS_ADDRESS, 32'h0003_1601);
+    tune_value = next_random(random_test);
+    write_tune_code(tune_value);
+    reg_expect(TUNE_ADDRESS, tune_value);
+    write_tune_code(~tune_value);
+    reg_expect(TUNE_ADDRESS, ~tune_value);
+
+    step("read-only registers ignore writes");
+    reg_read(STATUS_ADDRESS, previous);
+    reg_read(ERROR_ADDRESS, value);
+    node_access(1'b1, ID_ADDRESS, 32'h1234_5678, accepted, data);
+    node_access(1'b1, STATUS_ADDRESS, ~previous, accepted, data);
+    node_access(1'b1, ERROR_ADDRESS, ~value, accepted, data);
+    node_access(1'b1, MUX_ADDRESS, 32'hFFFF_FFFF, accepted, data);
+    reg_expect(ID_ADDRESS, ID_VALUE);
+    reg_expect(STATUS_ADDRESS, previous);
+    reg_expect(ERROR_ADDRESS, value);
+    reg_expect(MUX_ADDRESS, 32'h1);
+    reg_write(RATE_ADDRESS, 32'hFFFF_FFFE);
+    reg_expect(RATE_ADDRESS, 32'h0);
+    reg_expect(MUX_ADDRESS, 32'h1);
+  endtask
+
+  task automatic ring_part_3();
+    bit        accepted;
+    bit [31:0] data;
+    bit [31:0] previous;
+
+    step("unmapped addresses read 0 and ignore writes");
+    foreach (unmapped[i]) begin
+      node_access(1'b1, unmapped[i], 32'hFFFF_FFFF, accepted, data);
+      if (!accepted)
+        fail($sformatf("write of unmapped address %h not accepted", unmapped[i]));
+      node_access(1'b0, unmapped[i], 32'h0, accepted, data);
+      if (!accepted || data != 32'h0)
+        fail($sformatf("read of unmapped address %h: accepted %0d, data %h", unmapped[i], accepted, data));
+    end
+    check_dsp_registers();
+    reg_expect(TUNE_ADDRESS, ~tune_value);
+    reg_expect(RATE_ADDRESS, 32'h0);
+    for (int k = 0; k < lanes; k++)
+      coef_expect(k, 0);
+
+    step("a page word write is accepted and has no effect");
+    reg_read(coef_address(2, 200), previous);
+    node_access(1'b1, coef_address(2, 200), ~previous, accepted, data);
+    if (!accepted)
+      fail("write of a page word not accepted");
+    reg_expect(coef_address(2, 200), previous);
+
+    step("pages after a restart without adaptation");
+    reg_write(NCO_ADDRESS, 32'h0023_4567);
+    reg_write(LMS_ADDRESS, 32'h0010_0807);
+    write_control(32'h0000_0003);
+    wait_outputs(4);
+    for (int k = 0; k < lanes; k++)
+      for (int p = 0; p < 2; p++) begin
+        int t;
+        t = pick(0, 15);
+        reg_expect(coef_address(k, 192 + 32 * p + t), {8'h00, coef_mirror[k][t][23:0]});
+      end
+  endtask
+
+  task automatic ring_part_4();
+    bit        accepted;
+    bit [31:0] data;
+    bit [31:0] value;
+    int        served_updates;
+
+    step("ring accesses around tap updates");
+    write_control(32'h0000_0007);
+    served_updates = 0;
+    for (int n = 0; n < 14; n++) begin
+      longint target;
+      longint j;
+      int     lane;
+      int     word;
+      wait_ring(32);
+      j      = model.windows_done;
+      target = model.window_end_edge(j) + 20 + 8 * (n - 4) - 30;
+      if (target < edge_count + 10)
+        target = model.window_end_edge(j + 1) + 20 + 8 * (n - 4) - 30;
+      wait_edge(target);
+      lane = n % lanes;
+      word = pick(0, 15);
+      if (n % 2 == 0) begin
+        node_access(1'b0, coef_address(lane, word), 32'h0, accepted, data);
+        if (accepted && data != coef_mirror[lane][word])
+          fail($sformatf("plan word read during a tap update returned %h, expected %h", data, coef_mirror[lane][word]));
+      end
+      else begin
+        value = {8'h00, 24'(next_random(random_test))};
+        node_access(1'b1, coef_address(lane, 64 + word), value, accepted, data);
+        if (accepted) begin
+          coef_mirror[lane][64 + word] = value;
+          coef_known[lane][64 + word]  = 1'b1;
+        end
+        if (coef_known[lane][64 + word])
+          coef_expect(lane, 64 + word);
+      end
+      served_updates += accepted;
+    end
+    note($sformatf("%0d of 14 accesses around tap updates were accepted", served_updates));
+    check_pages(1'b1);
+  endtask
+
+  task automatic ring_part_5();
+    int        id;
+    int        first_id;
+    bit        accepted;
+    bit [31:0] data;
+
+    step("frames that pass unchanged");
+    for (int n = 0; n < 16; n++) begin
+      bit [3:0] node;
+      node = 4'(n);
+      if (node == 4'hD)
+        ring_send(other_header(node, 2'd0, 1'b0, 1'b0), STATUS_ADDRESS, 16'hFFFF, 16'hFFFF, id);
+      else
+        ring_send(other_header(node, 2'(n), 1'(n / 8), 1'(n / 4)), CONTROL_ADDRESS, 16'h0, 16'h0036, id);
+      ring_wait(id);
+      if (frame_state[id] != FRAME_PASSED)
+        fail($sformatf("frame to node %h came back in state %0d, expected unchanged", node, frame_state[id]));
+    end
+    foreach (unmapped[i])
+      if (i < 4) begin
+        ring_send(other_header(4'hD, 2'(i == 0 ? 0 : 3), 1'(i >= 2), 1'b0), NCO_ADDRESS, 16'hFFFF, 16'hFFFF, id);
+        ring_send(other_header(4'hD, 2'(1 + i % 2), 1'b1, 1'(i % 2)), NCO_ADDRESS, 16'hFFFF, 16'hFFFF, id);
+        ring_wait(id);
+        if (frame_state[id] != FRAME_PASSED)
+          fail($sformatf("frame with no operation or already served came back in state %0d", frame_state[id]));
+      end
+    wait_ring(40);
+    check_dsp_registers();
+
+    step("a start beat inside a frame begins a new one");
+    wait_cycle(last_node_cycle + 32);
+    ring_queue.push_back('{start: 1'b1, data: node_header(1'b1), frame: 0});
+    ring_queue.push_back('{start: 1'b0, data: NCO_ADDRESS, frame: 0});
+    ring_send(node_header(1'b0), NCO_ADDRESS, 16'h0, 16'h0, id);
+    last_node_cycle = ring_cycle;
+    ring_wait(id);
+    if (frame_state[id] != FRAME_SERVED || !frame_accepted[id] || frame_read[id] != mirror_nco)
+      fail($sformatf("frame after a cut frame: state %0d, accepted %0d, data %h", frame_state[id], frame_accepted[id], frame_read[id]));
+
+    step("frames closer than 32 cycles");
+    for (int gap = 4; gap <= 32; gap += 4) begin
+      bit [31:0] first_value;
+      bit [31:0] second_value;
+      bit        second_accepted;
+      wait_mid_window();
+      first_value  = {8'h00, 24'(next_random(random_test))};
+      second_value = {8'h00, 24'(next_random(random_test))};
+      node_send(1'b1, coef_address(lanes - 1, 180), first_value, first_id);
+      node_gap = gap;
+      node_send(1'b1, coef_address(lanes - 1, 180), second_value, id);
+      node_gap = 32;
+      node_result(first_id, "first of two close frames", accepted, data);
+      node_result(id, $sformatf("second frame %0d cycles after the first", gap), second_accepted, data);
+      if (!accepted)
+        fail($sformatf("first of two frames %0d cycles apart not accepted", gap));
+      if (gap == 4 && second_accepted)
+        fail("a frame 4 cycles after another was accepted while the handshake was busy");
+      if (gap == 32 && !second_accepted)
+        fail("a frame 32 cycles after another was not accepted");
+      reg_expect(coef_address(lanes - 1, 180), second_accepted ? second_value : first_value);
+      coef_mirror[lanes - 1][180] = second_accepted ? second_value : first_value;
+      coef_known[lanes - 1][180]  = 1'b1;
+      note($sformatf("frames %0d cycles apart: second accepted %0d", gap, second_accepted));
+    end
+
+    step("ring-side registers stay accessible right after another frame");
+    node_send(1'b0, NCO_ADDRESS, 32'h0, first_id);
+    node_gap = 4;
+    node_send(1'b0, MUX_ADDRESS, 32'h0, id);
+    node_gap = 32;
+    node_result(first_id, "read of NCO_FREQ", accepted, data);
+    node_result(id, "read of MUX_STATUS 4 cycles later", accepted, data);
+    if (!accepted || data != 32'h1)
+      fail($sformatf("MUX_STATUS read 4 cycles after another frame: accepted %0d, data %h", accepted, data));
+  endtask
+
+  task automatic test_ring();
+    watchdog_us = 3500.0;
+    run_part(21);
+    run_part(22);
+    run_part(23);
+    run_part(24);
+    run_part(25);
+  endtask
+
+  initial begin
+    while (part_running != 21)
+      @(part_running);
+    ring_part_1();
+    part_done = 1'b1;
+  end
+
+  initial begin
+    while (part_running != 22)
+      @(part_running);
+    ring_part_2();
+    part_done = 1'b1;
+  end
+
+  initial begin
+    while (part_running != 23)
+      @(part_running);
+    ring_part_3();
+    part_done = 1'b1;
+  end
+
+  initial begin
+    while (part_running != 24)
+      @(part_running);
+    ring_part_4();
+    part_done = 1'b1;
+  end
+
+  initial begin
+    while (part_running != 25)
+      @(part_running);
+    ring_part_5();
+    part_done = 1'b1;
+  end
+
+  // ---------------------------------------------------------------------------
+  // stopped: switches with a stopped clock
+  // ---------------------------------------------------------------------------
+
+  task automatic measure_switch_time(input realtime since, input byte source, output realtime taken);
+    realtime limit_time;
+    limit_time = $realtime + 10000.0;
+    while (last_source != source && $realtime < limit_time)
+      #(5.0);
+    taken = $realtime - since;
+    if ((last_source & source) == 0)
+      fail($sformatf("dsp_clk does not run from source %0d after the switch", source));
+  endtask
+
+  task automatic test_stopped();
+    int        id;
+    int        probe_id;
+    bit        accepted;
+    bit        probe_accepted;
+    bit [31:0] data;
+    realtime   started;
+    realtime   taken;
+    watchdog_us = 2500.0;
+    init_block();
+    wait_outputs(4);
+
+    step("wide to narrow with clk_a stopped");
+    expect_restart(1'b1);
+    @(posedge clk_a);
+    run_a = 1'b0;
+    node_access(1'b1, NCO_ADDRESS, 32'h0011_1111, accepted, data);
+    if (accepted)
+      fail("write accepted while dsp_clk is stopped");
+    switch_edge = edge_count;
+    ring_align();
+    started = $realtime;
+    node_send_now(1'b1, RATE_ADDRESS, 32'h1, id);
+    wait_ring(4);
+    node_send_now(1'b1, LMS_ADDRESS, 32'h0000_0009, probe_id);
+    node_result(id, "RATE_SELECT write with clk_a stopped", accepted, data);
+    if (!accepted)
+      fail("RATE_SELECT write not accepted with clk_a stopped");
+    mirror_rate = 1'b1;
+    node_result(probe_id, "write during the switch", probe_accepted, data);
+    measure_switch_time(started, SOURCE_B, taken);
+    if (taken < 1500.0 || taken > 5000.0)
+      fail($sformatf("switch from a stopped clk_a took %0.0f ns, expected the 1.6 us timeout", taken));
+    dsp_period = period_b;
+    wait_switch(4'b1010);
+    wait_outputs(2, 6000);
+    reg_expect(NCO_ADDRESS, NCO_RESET);
+    reg_expect(LMS_ADDRESS, probe_accepted ? 32'h0000_0009 : LMS_RESET);
+    note($sformatf("write 4 cycles after the select write: accepted %0d", probe_accepted));
+    if (probe_accepted) begin
+      write_control(32'h0000_0006);
+      reg_write(LMS_ADDRESS, LMS_RESET);
+      write_control(32'h0000_0007);
+      wait_outputs(2, 6000);
+    end
+
+    step("back to wide with both clocks running");
+    run_a = 1'b1;
+    wait_ring(4);
+    write_rate(1'b0);
+    wait_switch(4'b0001);
+    wait_outputs(2, 3000);
+
+    step("to narrow normally, then back with clk_b stopped high");
+    write_rate(1'b1);
+    wait_switch(4'b0010);
+    wait_outputs(2, 6000);
+    expect_restart(1'b0);
+    stop_high_b = 1'b1;
+    run_b       = 1'b0;
+    while (clk_b != 1'b1)
+      @(clk_b);
+    #(20.0);
+    switch_edge = edge_count;
+    ring_align();
+    started = $realtime;
+    node_send_now(1'b1, RATE_ADDRESS, 32'h0, id);
+    node_result(id, "RATE_SELECT write with clk_b stopped high", accepted, data);
+    mirror_rate = 1'b0;
+    measure_switch_time(started, SOURCE_A, taken);
+    if (taken < 1500.0 || taken > 5000.0)
+      fail($sformatf("switch from a stopped clk_b took %0.0f ns, expected the 1.6 us timeout", taken));
+    dsp_period = period_a;
+    wait_switch(4'b1001);
+    wait_outputs(2, 3000);
+    stop_high_b = 1'b0;
+    run_b       = 1'b1;
+
+    step("to narrow while clk_b is stopped: the switch waits, ring-side access still works");
+    run_b = 1'b0;
+    wait_ring(2);
+    expect_restart(1'b1);
+    write_rate(1'b1);
+    wait_ring(30);
+    node_access(1'b0, MUX_ADDRESS, 32'h0, accepted, data);
+    if (!accepted || data[2] != 1'b1 || data[1] != 1'b0)
+      fail($sformatf("MUX_STATUS reads %h (accepted %0d) while the incoming clock is stopped, expected a switch in progress", data, accepted));
+    node_access(1'b1, NCO_ADDRESS, 32'h0022_2222, accepted, data);
+    if (accepted)
+      fail("write accepted while the incoming clock is stopped");
+    run_b = 1'b1;
+    dsp_period = period_b;
+    wait_switch(4'b0010);
+    wait_outputs(2, 6000);
+    reg_expect(NCO_ADDRESS, NCO_RESET);
+    write_rate(1'b0);
+    wait_switch(4'b0001);
+    dsp_period = period_a;
+    wait_outputs(2, 3000);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // scan: enter and leave scan mode
+  // ---------------------------------------------------------------------------
+
+  task automatic shift_scan(input int cycles);
+    repeat (cycles) begin
+      @(posedge scan_clk);
+      #(5.0);
+      scan_in = 9'(next_random(random_test));
+    end
+  endtask
+
+  task automatic check_scan_clock();
+    longint start_edge;
+    realtime limit_time;
+    limit_time = $realtime + 2000.0;
+    while ((last_source & SOURCE_SCAN) == 0 && $realtime < limit_time)
+      #(5.0);
+    start_edge = edge_count;
+    repeat (10)
+      @(posedge scan_clk);
+    #(1.0);
+    if ((last_source & SOURCE_SCAN) == 0 || edge_count - start_edge < 9)
+      fail($sformatf("dsp_clk gave %0d edges over 10 scan_clk cycles (source %0d)", edge_count - start_edge, last_source));
+  endtask
+
+  // The chains hold random data after a shift, so both domains are reset
+  task automatic leave_scan_and_reset();
+    ring_reset(3);
+    ring_blind = 1'b0;
+    wait_switch(4'b0001);
+    dsp_period      = period_a;
+    datapath_narrow = 1'b0;
+    reset_from_unknown();
+    wait_outputs(4);
+  endtask
+
+  task automatic test_scan();
+    bit        accepted;
+    bit [31:0] data;
+    watchdog_us = 1500.0;
+    init_block();
+    wait_outputs(4);
+
+    step("enter with the functional clock stopped");
+    check_state = CHECK_OFF;
+    @(posedge clk_a);
+    run_a = 1'b0;
+    #(200.0);
+    run_scan = 1'b1;
+    #(pick(50, 300) * 1.0);
+    clock_checks = 1'b0;
+    scan_mode    = 1'b1;
+    repeat (3)
+      @(posedge scan_clk);
+    clock_checks = 1'b1;
+    check_scan_clock();
+
+    step("a TUNE_CODE write in scan mode leaves mod_tune as it is");
+    node_access(1'b1, TUNE_ADDRESS, ~mod_tune, accepted, data);
+    note($sformatf("TUNE_CODE write in scan mode: accepted %0d", accepted));
+
+    step("shift, and a dsp reset that scan mode passes straight through");
+    ring_blind = 1'b1;
+    scan_en    = 1'b1;
+    shift_scan(40);
+    dsp_rst_n = 1'b0;
+    shift_scan(3);
+    dsp_rst_n = 1'b1;
+    shift_scan(40);
+    scan_en = 1'b0;
+    shift_scan(2);
+
+    step("leave with the functional clock stopped");
+    run_scan = 1'b0;
+    #(100.0);
+    clock_checks = 1'b0;
+    scan_mode    = 1'b0;
+    #(300.0);
+    run_a = 1'b1;
+    wait_dsp_edges(4, "dsp_clk does not return to a functional clock after scan mode");
+    clock_checks = 1'b1;
+    wait_dsp_edges(16, "dsp_clk stopped after scan mode");
+    if ((last_source & (SOURCE_A | SOURCE_B)) == 0)
+      fail("dsp_clk does not run from a functional clock after scan mode");
+    leave_scan_and_reset();
+
+    step("enter and leave with both clocks running");
+    check_state = CHECK_OFF;
+    run_scan    = 1'b1;
+    #(pick(50, 300) * 1.0);
+    clock_checks = 1'b0;
+    ring_blind   = 1'b1;
+    scan_mode    = 1'b1;
+    repeat (3)
+      @(posedge scan_clk);
+    clock_checks = 1'b1;
+    check_scan_clock();
+    scan_en = 1'b1;
+    shift_scan(30);
+    scan_en = 1'b0;
+    #(pick(5, 35) * 1.0);
+    clock_checks = 1'b0;
+    scan_mode    = 1'b0;
+    wait_dsp_edges(4, "dsp_clk does not return to a functional clock after scan mode");
+    clock_checks = 1'b1;
+    run_scan     = 1'b0;
+    wait_dsp_edges(16, "dsp_clk stopped after scan mode");
+    if ((last_source & (SOURCE_A | SOURCE_B)) == 0)
+      fail("dsp_clk does not run from a functional clock after scan mode");
+    leave_scan_and_reset();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // config: plan sets, restarts, limits and saturation
+  // ---------------------------------------------------------------------------
+
+  task automatic test_config();
+    bit [31:0] data;
+    watchdog_us = 3500.0;
+    init_block();
+
+    step("plan set 1 random, plan set 2 at the tap limits");
+    load_plan_words(1, 0, 15, 1'b0);
+    for (int k = 0; k < lanes; k++)
+      for (int t = 0; t < 16; t++)
+        coef_write(k, 96 + t, t % 3 == 0 ? 32'h0080_07FF : t % 3 == 1 ? 32'h007F_F800 : 32'h0080_0800);
+
+    step("short windows, coarse steps and large tap errors on plan set 1");
+    word_source = WORDS_BLOCKS;
+    write_control(32'h0000_0016);
+    reg_write(LMS_ADDRESS, 32'h000A_0200);
+    reg_write(NCO_ADDRESS, 32'h0012_3457);
+    write_control(32'h0000_0017);
+    wait_outputs(4);
+    write_tune_code(32'h0000_0100);
+    wait_edge(model.window_end_edge(model.windows_done + 1));
+    write_tune_code(32'hFFFF_FF00);
+    wait_edge(model.window_end_edge(model.windows_done + 1));
+    check_status_registers();
+
+    step("a CONTROL write that changes nothing keeps the epoch");
+    write_control(32'h0000_0017);
+    wait_outputs(epoch_outputs + 4);
+
+    step("tuning and adaptation off in mid-run");
+    write_control(32'h0000_0011);
+    wait_edge(model.window_end_edge(model.windows_done + 1));
+    check_status_registers();
+    write_control(32'h0000_0017);
+
+    step("plan select change and reload in mid-run");
+    write_control(32'h0000_0027);
+    wait_outputs(4);
+    write_control(32'h0000_0127);
+    wait_outputs(4);
+
+    step("saturated outputs and taps from plan set 2 with a constant word");
+    write_control(32'h0000_0026);
+    reg_write(NCO_ADDRESS, 32'h0000_0000);
+    reg_write(LMS_ADDRESS, 32'h0004_3F03);
+    word_source   = WORDS_CONSTANT;
+    constant_word = 4'h7;
+    write_control(32'h0000_0027);
+    wait_outputs(40);
+    constant_word = 4'h8;
+    wait_outputs(epoch_outputs + 40);
+    check_pages(1'b0);
+
+    step("widest window limit and the largest phase step");
+    word_source = WORDS_RANDOM;
+    write_control(32'h0000_0006);
+    reg_write(LMS_ADDRESS, 32'h003F_000F);
+    reg_write(NCO_ADDRESS, 32'h00FF_FFFF);
+    write_control(32'h0000_0007);
+    wait_outputs(64);
+
+    step("a phase step change in mid-run takes effect without a restart");
+    wait_mid_window();
+    model.taps_known   = 1'b0;
+    epoch_tune_unknown = 1'b1;
+    reg_write(NCO_ADDRESS, 32'h0040_0000);
+    wait_outputs(epoch_outputs + 8);
+    write_control(32'h0000_0107);
+    wait_outputs(8);
+    reg_read(STATUS_ADDRESS, data);
+    if (data[3] != 1'b0 || data[1] != 1'b1)
+      fail($sformatf("STATUS reads %h while outputs are valid", data));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Dispatch
+  // ---------------------------------------------------------------------------
+
+  function automatic bit known_test(string name);
+    return name == "wide" || name == "narrow" || name == "switch" || name == "resets" || name == "ring"
+        || name == "stopped" || name == "scan" || name == "config";
+  endfunction
+
+  // Each test runs in a process of its own, which keeps the compiled processes small
+  initial begin
+    while (!settled)
+      @(settled);
+    if (test_name == "wide") begin
+      test_wide();
+      finish_run();
+    end
+  end
+
+  initial begin
+    while (!settled)
+      @(settled);
+    if (test_name == "narrow") begin
+      test_narrow();
+      finish_run();
+    end
+  end
+
+  initial begin
+    while (!settled)
+      @(settled);
+    if (test_name == "switch") begin
+      test_switch();
+      finish_run();
+    end
+  end
+
+  initial begin
+    while (!settled)
+      @(settled);
+    if (test_name == "resets") begin
+      test_resets();
+      finish_run();
+    end
+  end
+
+  initial begin
+    while (!settled)
+      @(settled);
+    if (test_name == "ring") begin
+      test_ring();
+      finish_run();
+    end
+  end
+
+  initial begin
+    while (!settled)
+      @(settled);
+    if (test_name == "stopped") begin
+      test_stopped();
+      finish_run();
+    end
+  end
+
+  initial begin
+    while (!settled)
+      @(settled);
+    if (test_name == "scan") begin
+      test_scan();
+      finish_run();
+    end
+  end
+
+  initial begin
+    while (!settled)
+      @(settled);
+    if (test_name == "config") begin
+      test_config();
+      finish_run();
+    end
+  end

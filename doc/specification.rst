@@ -326,7 +326,10 @@ swap.
 
 Port 0 of each coefficient bank serves three requesters in fixed priority:
 the page copy, then tap updates, then ring accesses. A ring access waits while
-a copy or an update pass holds the port.
+a copy or an update pass holds the port. An update pass claims the port from
+the edge after its update request (E + 2) until its last write, so that a ring
+read of a shadow word in that time returns the updated word or is not
+accepted.
 
 6 Clocks
 ========

@@ -180,7 +180,55 @@
       wait_mid_window();
       check_pages(1'b1);
     end
+    shadow_reads();
     print_figure("narrow_cycles_per_output", narrow_interval);
+  endtask
+
+  // A read of a shadow-page word raised after the window end meets the
+  // window's tap update on port 0. The update goes first, and the read must
+  // return the updated word.
+  task automatic shadow_reads();
+    int        id;
+    int        lane;
+    int        tap;
+    int        shadow;
+    int        checked;
+    bit        accepted;
+    bit [31:0] data;
+    bit [31:0] old_word;
+    bit [31:0] expected;
+    longint    window_end;
+    longint    request_edge;
+
+    step("shadow-page reads raised between a window end and its update pass");
+    checked = 0;
+    for (int n = 0; n < 6; n++) begin
+      wait_ring(32);
+      window_end = model.window_end_edge(model.windows_done);
+      wait_edge(window_end - 18);
+      if (check_state != CHECK_RUN || !model.taps_known)
+        break;
+      lane   = pick(0, lanes - 1);
+      tap    = pick(0, model.segment - 1);
+      shadow = model.active_page ^ 1;
+      old_word = model.page_word(shadow, lane * model.segment + tap);
+      node_send_now(1'b0, coef_address(lane, 192 + 32 * shadow + tap), 32'h0, id);
+      wait_frame_started(id);
+      wait_cycle(frame_cycle[id] + 4);
+      request_edge = edge_count;
+      node_result(id, "read of a shadow-page word after a window end", accepted, data);
+      expected = model.page_word(shadow, lane * model.segment + tap);
+      if (request_edge < window_end + 2 || !accepted)
+        continue;
+      if (data != expected)
+        fail($sformatf("shadow page %0d word of lane %0d tap %0d read %0d edges after the window end returned %h, expected the updated %h (before the update %h)",
+                       shadow, lane, tap, request_edge - window_end, data, expected, old_word));
+      if (expected != old_word)
+        checked++;
+    end
+    note($sformatf("%0d shadow-page reads after a window end could tell the updated word from the old one", checked));
+    if (checked < 2)
+      fail($sformatf("only %0d shadow-page reads after a window end could tell the updated word from the old one", checked));
   endtask
 
   // Reads a few page words of every lane and compares them with the model
@@ -372,6 +420,10 @@
           fail($sformatf("NCO_FREQ write not accepted (dsp reset in frame cycle %0d) but reads %h", k, data));
         else if (data != NCO_RESET && data != (new_value & 32'h00FF_FFFF))
           fail($sformatf("NCO_FREQ reads %h after a dsp reset in frame cycle %0d", data, k));
+        // The request is up by the end of frame cycle 4, ahead of this reset
+        else if (k >= 5 && data != NCO_RESET)
+          fail($sformatf("NCO_FREQ reads %h after a dsp reset in frame cycle %0d: a request raised before the reset was carried out after it",
+                         data, k));
         mirror_nco = data;
         if (data != NCO_RESET) begin
           wait_ring(8);
@@ -857,6 +909,94 @@
     write_rate(1'b0);
     wait_switch(4'b0001);
     dsp_period = period_a;
+    wait_outputs(2, 3000);
+    stopped_ready();
+  endtask
+
+  // One access to this node with clk_a stopped after a number of dsp_clk
+  // edges from frame cycle 4, and restarted once the frame has come back
+  task automatic stopped_access(input bit write, input bit [15:0] address, input bit [31:0] data, input int edges,
+                                output bit accepted, output bit [31:0] read_data);
+    int     id;
+    longint header;
+    node_send(write, address, data, id);
+    wait_frame_started(id);
+    header = frame_cycle[id];
+    wait_cycle(header + 3);
+    @(posedge ring_clk);
+    repeat (edges)
+      @(posedge bb_clk);
+    run_a = 1'b0;
+    node_result(id, $sformatf("%s of %h with dsp_clk stopped %0d edges after frame cycle 4", write ? "write" : "read",
+                              address, edges), accepted, read_data);
+    run_a = 1'b1;
+    wait_dsp_edges(16, "dsp_clk does not resume after a stop");
+  endtask
+
+  // Before ready a write is only prepared and needs no bank word. A
+  // coefficient write must therefore be ready as soon as a register write,
+  // while a coefficient read waits for its word.
+  task automatic stopped_ready();
+    bit        accepted;
+    bit [31:0] data;
+    bit [31:0] old_value;
+    bit [31:0] new_value;
+    int        word;
+    int        lane;
+    int        first_register;
+    int        first_write;
+    int        first_read;
+
+    step("ready of each access kind with dsp_clk stopped soon after the request");
+    write_control(mirror_control & ~32'h1);
+    first_register = -1;
+    first_write    = -1;
+    first_read     = -1;
+    for (int edges = 0; edges <= 24; edges += edges == 0 ? 6 : 1) begin
+      new_value = {8'h00, 24'(next_random(random_test))};
+      stopped_access(1'b1, NCO_ADDRESS, new_value, edges, accepted, data);
+      reg_expect(NCO_ADDRESS, accepted ? new_value : mirror_nco);
+      if (accepted)
+        mirror_nco = new_value;
+      if (accepted && edges == 0)
+        fail("register write accepted with dsp_clk stopped from frame cycle 4");
+      if (accepted && first_register < 0)
+        first_register = edges;
+      else if (!accepted && first_register >= 0)
+        fail($sformatf("register write not accepted with %0d edges, though it was with %0d", edges, first_register));
+
+      lane      = edges % lanes;
+      word      = 144 + edges;
+      old_value = {8'h00, 24'(next_random(random_test))};
+      new_value = {8'h00, 24'(next_random(random_test))};
+      coef_write(lane, word, old_value);
+      stopped_access(1'b1, coef_address(lane, word), new_value, edges, accepted, data);
+      reg_expect(coef_address(lane, word), accepted ? new_value : old_value);
+      coef_mirror[lane][word] = accepted ? new_value : old_value;
+      coef_known[lane][word]  = 1'b1;
+      if (accepted && edges == 0)
+        fail("coefficient write accepted with dsp_clk stopped from frame cycle 4");
+      if (accepted && first_write < 0)
+        first_write = edges;
+      else if (!accepted && first_write >= 0)
+        fail($sformatf("coefficient write not accepted with %0d edges, though it was with %0d", edges, first_write));
+
+      stopped_access(1'b0, coef_address(lane, word), 32'h0, edges, accepted, data);
+      if (accepted && data != coef_mirror[lane][word])
+        fail($sformatf("coefficient read with %0d edges returned %h, expected %h", edges, data, coef_mirror[lane][word]));
+      if (accepted && edges == 0)
+        fail("coefficient read accepted with dsp_clk stopped from frame cycle 4");
+      if (accepted && first_read < 0)
+        first_read = edges;
+    end
+    note($sformatf("fewest dsp_clk edges from frame cycle 4 to an accepted frame: register write %0d, coefficient write %0d, coefficient read %0d",
+                   first_register, first_write, first_read));
+    if (first_register < 0 || first_write < 0 || first_read < 0)
+      fail("an access kind was never accepted with dsp_clk stopped after frame cycle 4");
+    else if (first_write > first_register + 1)
+      fail($sformatf("a coefficient write needs %0d dsp_clk edges before ready against %0d for a register write", first_write,
+                     first_register));
+    write_control(mirror_control | 32'h1);
     wait_outputs(2, 3000);
   endtask
 

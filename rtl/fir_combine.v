@@ -30,8 +30,6 @@ localparam PAIRS       = (LANES + 1) / 2;
 localparam TOTAL_WIDTH = 35 + bits_for(PAIRS);
 localparam ROUND_WIDTH = TOTAL_WIDTH - 11;
 
-integer pair;
-
 // =============================================================================
 // Lane sum
 // =============================================================================
@@ -51,22 +49,32 @@ generate
     end
 endgenerate
 
-// stage 1, lane pairs, taken from the accumulators in the one cycle that
-// they hold the complete partial sums
+// stage 1, lane pairs
+// The pair registers load on every edge, without an enable mux, because the
+// accumulators are far away across the lane band. Only the edge after
+// sum_ready, when the accumulators hold the complete partial sums, is used.
 reg [35*PAIRS-1:0] pair_i;
 reg [35*PAIRS-1:0] pair_q;
 reg                pair_valid;
 
-always @(posedge clk) begin
-    if (sum_ready) begin
-        for (pair = 0; pair < PAIRS; pair = pair + 1) begin
-            pair_i[35*pair +: 35] <= {padded_i[68*pair+33], padded_i[68*pair +: 34]} + {padded_i[68*pair+67], padded_i[68*pair+34 +: 34]};
-            pair_q[35*pair +: 35] <= {padded_q[68*pair+33], padded_q[68*pair +: 34]} + {padded_q[68*pair+67], padded_q[68*pair+34 +: 34]};
+genvar p;
+
+generate
+    for (p = 0; p < PAIRS; p = p + 1) begin : g_pair
+        wire [33:0] even_i = padded_i[68*p +: 34];
+        wire [33:0] odd_i = padded_i[68*p+34 +: 34];
+        wire [33:0] even_q = padded_q[68*p +: 34];
+        wire [33:0] odd_q = padded_q[68*p+34 +: 34];
+
+        always @(posedge clk) begin
+            pair_i[35*p +: 35] <= {even_i[33], even_i} + {odd_i[33], odd_i};
+            pair_q[35*p +: 35] <= {even_q[33], even_q} + {odd_q[33], odd_q};
         end
     end
-end
+endgenerate
 
 // stage 2, all pairs
+integer                      pair;
 reg signed [34:0]            pair_value_i;
 reg signed [34:0]            pair_value_q;
 reg signed [TOTAL_WIDTH-1:0] total_next_i;

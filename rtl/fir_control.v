@@ -54,8 +54,6 @@ module fir_control #(
 localparam [7:0] WIDE_LAST   = 16 * LANES - 1;
 localparam [7:0] NARROW_LAST = 32 * LANES - 1;
 
-integer lane;
-
 // =============================================================================
 // Mode and restart
 // =============================================================================
@@ -79,7 +77,6 @@ always @(posedge clk) begin
 end
 
 wire [4:0] segment_last = narrow ? 5'd31 : 5'd15;
-wire [7:0] segment = narrow ? 8'd32 : 8'd16;
 wire [7:0] filter_last = narrow ? NARROW_LAST : WIDE_LAST;
 
 // =============================================================================
@@ -181,14 +178,21 @@ always @(posedge clk) begin
 end
 
 // lane k reads the samples k segments older than lane 0
-always @(posedge clk) begin
-    for (lane = 0; lane < LANES; lane = lane + 1) begin
-        if (sweep_start)
-            delay_read_address[8*lane +: 8] <= write_pointer - segment * lane[7:0];
-        else if (sweep_next)
-            delay_read_address[8*lane +: 8] <= delay_read_address[8*lane +: 8] - 8'd1;
+generate
+    for (k = 0; k < LANES; k = k + 1) begin : g_delay_address
+        localparam [7:0] WIDE_OFFSET   = 16 * k;
+        localparam [7:0] NARROW_OFFSET = 32 * k;
+
+        wire [7:0] offset = narrow ? NARROW_OFFSET : WIDE_OFFSET;
+
+        always @(posedge clk) begin
+            if (sweep_start)
+                delay_read_address[8*k +: 8] <= write_pointer - offset;
+            else if (sweep_next)
+                delay_read_address[8*k +: 8] <= delay_read_address[8*k +: 8] - 8'd1;
+        end
     end
-end
+endgenerate
 
 // lane partial sums are complete six edges after the last tap address
 reg [5:0] sum_delay;
@@ -250,8 +254,9 @@ always @(posedge clk) begin
         active_page <= ~active_page;
 end
 
-// A lane writes tap t six edges after its address, so port 0 stays with the
-// update pass for four edges after the last tap address.
+// The update pass claims port 0 from the edge after its request until its
+// last write. A lane writes tap t six edges after its address, so the claim
+// ends four edges after the last tap address.
 reg [2:0] update_drain;
 
 always @(posedge clk) begin
@@ -263,7 +268,7 @@ always @(posedge clk) begin
         update_drain <= update_drain - 3'd1;
 end
 
-wire update_busy = update_armed | tap_update | (update_drain != 3'd0);
+wire update_busy = update_arm | update_armed | tap_update | (update_drain != 3'd0);
 
 // =============================================================================
 // Page copy
@@ -373,6 +378,7 @@ always @(posedge clk) begin
 end
 
 // read data comes back three edges after the command
+integer    lane;
 reg [31:0] ring_data;
 
 always @(*) begin
@@ -399,27 +405,39 @@ end
 // Port-0 command
 // =============================================================================
 
-always @(posedge clk) begin
-    for (lane = 0; lane < LANES; lane = lane + 1) begin
-        if (reset)
-            coef_port_select[lane] <= 1'b0;
-        else if (ring_grant)
-            coef_port_select[lane] <= (coef_lane == lane[2:0]);
-        else
-            coef_port_select[lane] <= copy_write_0 | copy_write_1;
+generate
+    for (k = 0; k < LANES; k = k + 1) begin : g_port_select
+        localparam [2:0] INDEX = k;
+
+        always @(posedge clk) begin
+            if (reset)
+                coef_port_select[k] <= 1'b0;
+            else if (ring_grant)
+                coef_port_select[k] <= (coef_lane == INDEX);
+            else
+                coef_port_select[k] <= copy_write_0 | copy_write_1;
+        end
     end
+endgenerate
+
+// Address and data hold between commands, so the bank input registers do
+// not toggle while port 0 is idle. coef_port_copy does not hold, because it
+// would pass the moving tap read data to them.
+always @(posedge clk) begin
+    if (reset)
+        coef_port_copy <= 1'b0;
+    else
+        coef_port_copy <= copy_write_0 | copy_write_1;
 end
 
 always @(posedge clk) begin
     if (ring_grant) begin
         coef_port_write   <= coef_write;
-        coef_port_copy    <= 1'b0;
         coef_port_address <= coef_word;
         coef_port_data    <= coef_write_data;
     end
     else if (copy_write_0 | copy_write_1) begin
         coef_port_write   <= 1'b1;
-        coef_port_copy    <= 1'b1;
         coef_port_address <= {2'b11, copy_write_1, copy_write_tap};
     end
 end
@@ -447,10 +465,14 @@ end
 wire run_open = run | (run_drain != 2'd0);
 wire ring_open = (ring_state == RING_ACCESS) & (ring_count < 2'd2);
 
-always @(posedge clk) begin
-    for (lane = 0; lane < LANES; lane = lane + 1) begin
-        lane_clock_enable[lane] <= reset | run_open | (ring_grant & (coef_lane == lane[2:0])) | (ring_open & (ring_lane == lane[2:0]));
+generate
+    for (k = 0; k < LANES; k = k + 1) begin : g_clock_enable
+        localparam [2:0] INDEX = k;
+
+        always @(posedge clk) begin
+            lane_clock_enable[k] <= reset | run_open | (ring_grant & (coef_lane == INDEX)) | (ring_open & (ring_lane == INDEX));
+        end
     end
-end
+endgenerate
 
 endmodule

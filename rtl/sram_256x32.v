@@ -19,8 +19,6 @@ module sram_256x32 (
 // Input registers
 // =============================================================================
 
-// Address, data, mask and write enable hold the last access, so the macro
-// pins toggle only when a port is used.
 reg        csb0_q;
 reg        web0_q;
 reg [3:0]  wmask0_q;
@@ -30,22 +28,13 @@ reg        csb1_q;
 reg [7:0]  addr1_q;
 
 always @(posedge clk) begin
-    csb0_q <= ~enable0;
-    csb1_q <= ~enable1;
-end
-
-always @(posedge clk) begin
-    if (enable0) begin
-        web0_q   <= ~write0;
-        wmask0_q <= mask0;
-        addr0_q  <= address0;
-        din0_q   <= write_data0;
-    end
-end
-
-always @(posedge clk) begin
-    if (enable1)
-        addr1_q <= address1;
+    csb0_q   <= ~enable0;
+    web0_q   <= ~write0;
+    wmask0_q <= mask0;
+    addr0_q  <= address0;
+    din0_q   <= write_data0;
+    csb1_q   <= ~enable1;
+    addr1_q  <= address1;
 end
 
 // =============================================================================

@@ -33,6 +33,13 @@ sdc  = ["constraints/mondego_dec_shift.sdc"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef  = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+# The macro's Liberty sets 0.04 ns on its address and mask inputs, which no kit cell meets.
+# The SDC bounds them at the flow's transition limit instead.
+[[timing.macro_pin]]
+name   = ["*/u_macro/addr0*", "*/u_macro/addr1*", "*/u_macro/wmask0*"]
+reason = "the SRAM's Liberty limit of 0.04 ns lies below any kit driver"
 
 # ------------------------------------------------------------------------------
 # Scan

@@ -1,0 +1,161 @@
+# ==============================================================================
+# Makefile : mondego_dec physical flow by stage
+# ==============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT  ?= /opt/pdk
+NUM_CORES ?= 8
+CPU_SET   ?= 0-7
+
+BUILD   := build/flow
+STAMPS  := $(BUILD)/stamps
+VIEWS   := $(BUILD)/views
+RESULTS := $(BUILD)/results/sky130hd/mondego_dec/base
+REPORTS := $(BUILD)/reports/mondego_dec
+CONFIG  := flow/mondego_dec/config.mk
+FLOW    := flow/mondego_dec
+
+SRAM      := sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_KIT  := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_LIB  := $(VIEWS)/$(SRAM).lib
+SRAM_LEF  := $(VIEWS)/$(SRAM).lef
+
+PLATFORM_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+
+# ORFS is driven in place, pinned to its own cores so that runs repeat
+ORFS     = taskset -c $(CPU_SET) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+           DESIGN_CONFIG=$(CURDIR)/$(CONFIG) WORK_HOME=$(CURDIR)/$(BUILD) NUM_CORES=$(NUM_CORES)
+OPENROAD = taskset -c $(CPU_SET) openroad -no_init -threads $(NUM_CORES) -exit
+
+.PHONY: all synth floorplan place cts route final views check-floorplan early clean-flow FORCE
+all: place
+
+# ------------------------------------------------------------------------------
+# Run-time views of the SRAM
+# ------------------------------------------------------------------------------
+
+# The Liberty copy drops the 0.04 ns pin limit, which no kit cell can meet, so
+# that the library default of 0.5 ns binds the SRAM pins in the flow
+$(SRAM_LIB): $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed '/max_transition *: *0.04;/d' $< > $@
+
+# The LEF copy gives every input a gate area, so that antenna repair sees it
+$(SRAM_LEF): $(SRAM_KIT)/lef/$(SRAM).lef
+	@mkdir -p $(@D)
+	awk '/^ *PIN /{pin=1} /DIRECTION INPUT/{input=pin} /^ *PORT/{if (input) print "      ANTENNAGATEAREA 0.06 ;"; input=0; pin=0} {print}' $< > $@
+
+views: $(SRAM_LIB) $(SRAM_LEF)
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+
+# A stage reruns when the content of its inputs changes, never on dates alone.
+# Each stamp holds one hash over its stage's files, the settings of config.mk
+# up to the next stage's section and the stamp of the stage before it. It is
+# rewritten only when the hash changes or the stage's result is missing.
+
+# The flow reads its own SDC and the files that it sources. The mode SDCs are
+# read only by the checks after placement.
+FLOW_SDC := $(addprefix constraints/mondego_dec_,flow.sdc clocks.sdc ports.sdc derates.sdc crossings.sdc)
+MODE_SDC := $(filter-out $(FLOW_SDC),$(sort $(wildcard constraints/*.sdc)))
+
+synth_inputs     = $(sort $(wildcard rtl/*.v)) $(FLOW_SDC) $(SRAM_LIB) $(SRAM_LEF)
+floorplan_inputs = $(addprefix $(FLOW)/,pins.tcl floorplan.tcl scan.tcl macros.tcl tapcell.tcl pdn.tcl) $(STAMPS)/synth.sum
+place_inputs     = $(addprefix $(FLOW)/,corner.tcl place.tcl scan.tcl legalize.tcl checks.tcl picture.py) $(MODE_SDC) $(STAMPS)/floorplan.sum
+cts_inputs       = $(addprefix $(FLOW)/,clock.tcl legalize.tcl) $(STAMPS)/place.sum
+route_inputs     = $(addprefix $(FLOW)/,route.tcl antenna.tcl legalize.tcl) $(STAMPS)/cts.sum
+final_inputs     = $(STAMPS)/route.sum
+
+synth_section     = Floorplan
+floorplan_section = Placement
+place_section     = Clock tree
+cts_section       = Routing
+route_section     = END
+final_section     = END
+
+synth_result     = $(RESULTS)/1_synth.odb
+floorplan_result = $(RESULTS)/2_floorplan.odb
+place_result     = $(RESULTS)/3_place.odb
+cts_result       = $(RESULTS)/4_cts.odb
+route_result     = $(RESULTS)/5_route.odb
+final_result     = $(RESULTS)/6_final.gds
+
+$(STAMPS)/%.sum: FORCE | views
+	@mkdir -p $(@D)
+	@{ sha256sum $($*_inputs); awk '/^# $($*_section)$$/{exit} {print}' $(CONFIG); } | sha256sum > $@.new
+	@if [ -f $($*_result) ] && cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+$(STAMPS)/synth.done: $(STAMPS)/synth.sum
+	$(ORFS) clean_synth
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sum $(STAMPS)/synth.done
+	$(ORFS) clean_floorplan
+	$(ORFS) do-floorplan
+	touch $@
+
+# Placement ends with the flow's own checks, which fail the stage on an
+# unconstrained endpoint, an SDC name that matches nothing, an illegal macro or
+# an unconnected supply.
+$(STAMPS)/place.done: $(STAMPS)/place.sum $(STAMPS)/floorplan.done
+	$(ORFS) clean_place
+	$(ORFS) do-place
+	@mkdir -p $(REPORTS)
+	status=0; for mode in flow wide narrow shift; do \
+	    MONDEGO_MODE=$$mode MONDEGO_RESULTS=$(RESULTS) MONDEGO_REPORTS=$(REPORTS) MONDEGO_SRAM_LIB=$(SRAM_LIB) \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd MONDEGO_FLOW=$(FLOW) \
+	        $(OPENROAD) $(FLOW)/checks.tcl > $(REPORTS)/checks_$$mode.log 2>&1 || status=1; \
+	    tail -n 2 $(REPORTS)/checks_$$mode.log; \
+	done; \
+	klayout -b -r $(FLOW)/picture.py -rd design=$(REPORTS)/3_place.def -rd out=$(BUILD)/placed.png \
+	    -rd lefs="$(PLATFORM_LEFS) $(CURDIR)/$(SRAM_LEF)" || status=1; \
+	exit $$status
+	touch $@
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.sum $(STAMPS)/place.done
+	$(ORFS) clean_cts
+	$(ORFS) do-cts
+	touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/route.sum $(STAMPS)/cts.done
+	$(ORFS) clean_route
+	$(ORFS) do-route
+	touch $@
+
+$(STAMPS)/final.done: $(STAMPS)/final.sum $(STAMPS)/route.done
+	$(ORFS) clean_finish
+	$(ORFS) do-finish
+	$(ORFS) gds
+	touch $@
+
+synth:     $(STAMPS)/synth.done
+floorplan: $(STAMPS)/floorplan.done
+place:     $(STAMPS)/place.done
+cts:       $(STAMPS)/cts.done
+route:     $(STAMPS)/route.done
+final:     $(STAMPS)/final.done
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(STAMPS)/place.done
+	CHECK_DATABASE=$(RESULTS)/3_place.odb CHECK_CONFIG=$(CONFIG) $(OPENROAD) scripts/check_floorplan.tcl
+
+# Constraints and taps of the placed design, as sign-off reads them
+early: $(STAMPS)/place.done
+	signoff run signoff/mondego_dec.toml --early $(RESULTS)/3_place.odb
+
+clean-flow:
+	rm -rf $(BUILD)

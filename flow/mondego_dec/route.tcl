@@ -1,0 +1,13 @@
+# ==============================================================================
+# route.tcl : global routing capacity per layer
+# ==============================================================================
+
+# Lower metals keep more room for pin access, which halves detailed routing.
+# Set here, so that the placer does not inflate cells by the same amounts.
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met4 0.10
+set_routing_layers -signal met1-met4 -clock met3-met4
+
+source $::env(MONDEGO_FLOW)/legalize.tcl

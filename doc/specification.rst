@@ -392,6 +392,17 @@ the test enable on scan_en. A lane gate is open while the datapath runs, while
 the dsp reset is asserted, and for a ring access to its coefficient bank. The
 LMS gate is open while the datapath runs and during the dsp reset.
 
+6.5 SRAM clock order
+--------------------
+
+The macro's Liberty has no hold arc on its inputs and gives read data on the
+falling edge, and its model turns dout invalid 1 ns after the next rising
+edge. Each read-data register of a bank is therefore clocked no later than
+the macro's clock pin. Each input register (address, data, enables, mask) is
+clocked no earlier than that pin, and the earliest arrival of every macro
+input after the pin's edge must be at least 0.1 ns at ss and at ff. A project
+check reads both after the clock tree.
+
 7 Resets
 ========
 

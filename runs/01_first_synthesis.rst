@@ -2,9 +2,9 @@
 .. 01_first_synthesis.rst : trial synthesis and the lane count
 .. ============================================================================
 
-=====================================
+======================================
 Run 01: first synthesis and lane count
-=====================================
+======================================
 
 The full RTL was synthesized hierarchically with ``scripts/size_synth.ys``
 (Yosys ``synth``, then ``dfflibmap`` and ``abc`` on the sky130hd typical
@@ -50,3 +50,9 @@ add another lane above four.
 The lanes are larger than planned because each holds its complex MAC as four
 12x16 products over two stages, and the tap update as two 8x16 products with
 their saturation. Nothing was padded or cut.
+
+The flow's own synthesis (run 02) maps for speed, with Kogge-Stone adders and
+without ABC, and gives 78,275 cells at three lanes (the figure synth_cells of
+``signoff``). Its size check passes against the ceiling of the limits. The
+lane count rests on the comparison above, which uses one mapping for both
+counts.

@@ -90,6 +90,13 @@ $(STAMPS)/%.sum: FORCE | views
 	@{ sha256sum $($*_inputs); awk '/^# $($*_section)$$/{exit} {print}' $(CONFIG); } | sha256sum > $@.new
 	@if [ -f $($*_result) ] && cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# A stage's stamp hashes the stamp of the stage before, which must be done first
+$(STAMPS)/floorplan.sum: $(STAMPS)/synth.done
+$(STAMPS)/place.sum:     $(STAMPS)/floorplan.done
+$(STAMPS)/cts.sum:       $(STAMPS)/place.done
+$(STAMPS)/route.sum:     $(STAMPS)/cts.done
+$(STAMPS)/final.sum:     $(STAMPS)/route.done
+
 # ------------------------------------------------------------------------------
 # Stages
 # ------------------------------------------------------------------------------

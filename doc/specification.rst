@@ -447,3 +447,69 @@ are not scanned, because scan_in's 20 ns budget leaves no time for a half-cycle
 path, but their retiming flops are. mod_tune is not scanned and holds its value
 while scan_mode is 1. The clock mux flops are not scanned, and no chain ends on
 the first stage of a synchronizer.
+
+9 Size and floorplan
+====================
+
+9.1 Lane count
+--------------
+
+A lane synthesized to about 6,800 cells, against 4,500 planned, so four lanes
+came to 43,100 cells and three to 35,800 against the estimate of 37,000. The
+lane count L is 3. The filter then has 48 taps in wide and 96 in narrow, and
+the block holds six SRAMs.
+
+9.2 Outline
+-----------
+
+The outline is an L. Its bounding box is 2,300 by 2,250 um, and the notch at
+the lower right, which holds the modulator's analog core, is 1,200 by 1,100 um.
+The L's area is 3.855 mm2. The sizes follow from the cell and macro areas.
+
+.. table:: Area budget
+
+   ===================================  ============
+   Item                                 Area
+   ===================================  ============
+   Standard cells at first synthesis    0.429 mm2
+   Six SRAMs (479.78 x 397.5 um each)   1.144 mm2
+   Sum                                  1.573 mm2
+   Core at 45% utilization              3.50 mm2
+   Core L as built                      3.755 mm2
+   ===================================  ============
+
+The top band (2,300 by 1,150 um) holds the three lanes as columns, each with
+its delay-line bank at the bottom (R0), its coefficient bank at the top (MX)
+and a channel of 230 um between them for the lane's logic. Two SRAM heights
+(795 um), the channel and two gaps of about 62 um to the band's edges make up
+the band's height. Lane 0 stands over the left leg and lanes 1 and 2 over the
+notch. The clock muxes sit at the inner corner (1,100, 1,100), next to the
+modulator pins on the two notch edges. The baseband pins are on the left edge,
+and the ring and scan pins on the top edge.
+
+9.3 Timing budgets
+------------------
+
+The budgets below take the insertion delay of 3.5 ns from the clock pin and a
+clock-to-output time of 0.6 ns at the slow corner.
+
+.. table:: Budgets in wide mode
+
+   ===========================  ==============================================
+   Path                         Budget
+   ===========================  ==============================================
+   mod_data to the capture      the falling edge at the flop comes 6.67 +
+   flop                         3.5 = 10.2 ns after the pin's rising edge,
+                                5.5 ns after the latest arrival (4.7 ns) and
+                                4.1 ns before the next word (14.3 ns)
+   mod_tune to the modulator    3.5 + 0.6 + 0.5 ns of wire and buffer is
+                                4.6 ns against 13.333 - 4.7 - 0.4 = 8.2 ns
+   SRAM read                    half a period (6.67 ns) from the falling edge
+                                to the read-data register, an estimate on a
+                                typical-only model
+   bb outputs                   13.333 - 6.7 - 0.4 = 6.2 ns from the bb_clk
+                                pin's edge, with the registers near the pins
+   ===========================  ==============================================
+
+A rising-edge capture of mod_data would need 2.6 ns of hold delay on each bit,
+so the falling edge is used.

@@ -36,7 +36,7 @@ placement figures from run 02 (`runs/02_placement.rst`).
 | Shortest dsp_clk phase (bb_clk) | at least 6.0 ns | 6.666 ns (RTL, zero delay) | bench, test=switch |
 | Line and branch coverage | at least 90% | 99.6% and 99.1% | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 15 of 20 | signoff mutants |
-| Cells | about 37,000 | 35,782 (trial synthesis) | run 01 |
+| Cells | about 37,000 | 35,782 at area mapping, 78,275 in the flow's synthesis | runs 01, 02 |
 | Setup WNS at placement, ss, wide | within 5% of 13.333 ns | +0.90 ns | run 02 |
 | Setup WNS at placement, ss, narrow | within 5% of 16.667 ns | +2.46 ns | run 02 |
 | Setup WNS at placement, ss, shift | within 5% of 40 ns | +4.94 ns | run 02 |
@@ -87,4 +87,11 @@ placed database (`make early`) and the floorplan and scan check
 | `make -C model cases check` | test vectors and the model's own check |
 
 Each stage saves its database under `build/flow` and reruns only when the
-content of its inputs changes.
+content of its inputs changes. The stages after placement (`make cts route
+final`) exist as targets but have not yet given a tree within its targets.
+
+The block is flat, so the project's flat-timing check across a hierarchy does
+not apply. The project's own checks still to be written with the clock stage
+are the insertion, skew and phase report, the SRAM clock order check, the
+scan shift simulation through every chain and the four-state reset
+simulation.

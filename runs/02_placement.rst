@@ -64,7 +64,12 @@ estimate, since the SRAM has a typical view only) and the baseband outputs
 no overflow (met1 25.8%, met2 24.5%, met3 12.9%, met4 11.2% used, 3.12 m of
 wire). ``signoff run --early`` on the placed database gave SIGNOFF PARTIAL
 with lock, taps, sdc, constrained and exceptions passing, and the floorplan
-check passed.
+check passed. That check was seen to fail on a copy of the placed design with
+``mod_tune[0]`` moved to the left edge (``FAIL modulator_out pins ...
+{mod_tune[0]}``, exit 1). The placement stage's own checks were each seen to
+fail once: an unconnected supply (12,636 pins of repair buffers before
+``legalize.tcl`` ran ``global_connect``), a misspelt SDC name (STA-0349), a
+reset port without an input delay, and a moved, overlapping SRAM (DPL-0033).
 
 Three points of the plan are not met by this run. Region guides failed in the
 placer (GPL-0304, every region charged 1.297 mm2 of fixed area), so only the

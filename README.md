@@ -56,7 +56,7 @@ sky130A PDK in `$PDK_ROOT`.
 
     bash .ci/run
 
-It runs `signoff run signoff/mondego_dec.toml --only lock,design,bench,mutants`,
+It runs `signoff run signoff/mondego_dec.toml --only lock,design,bench,coverage,mutants`,
 the flow through global placement (`make place`), `signoff run --early` on the
 placed database (`make early`) and the floorplan and scan check
 (`make check-floorplan`), and ends with a count of passed and failed steps.

@@ -30,7 +30,7 @@ ORFS     = taskset -c $(CPU_SET) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Ma
            DESIGN_CONFIG=$(CURDIR)/$(CONFIG) WORK_HOME=$(CURDIR)/$(BUILD) NUM_CORES=$(NUM_CORES)
 OPENROAD = taskset -c $(CPU_SET) openroad -no_init -threads $(NUM_CORES) -exit
 
-.PHONY: all synth floorplan place cts route final views check-floorplan early clean-flow FORCE
+.PHONY: all synth floorplan place cts route final views check-floorplan early check-reset-x check-reset-x-bad clean-flow FORCE
 all: place
 
 # ------------------------------------------------------------------------------
@@ -163,6 +163,30 @@ check-floorplan: $(STAMPS)/place.done
 # Constraints and taps of the placed design, as sign-off reads them
 early: $(STAMPS)/place.done
 	signoff run signoff/mondego_dec.toml --early $(RESULTS)/3_place.odb
+
+# Four-state simulation: no control output is unknown after reset. The
+# second target must fail, since it never applies the dsp reset.
+CHECKS    := build/checks
+KIT_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+
+# The model's run-time copy is quiet and declares its memory before use
+$(CHECKS)/sram_model.v: $(SRAM_KIT)/verilog/$(SRAM).v
+	@mkdir -p $(@D)
+	sed -e 's/parameter VERBOSE = 1\b/parameter VERBOSE = 0/' \
+	    -e '/^reg \[DATA_WIDTH-1:0\] *mem \[0:RAM_DEPTH-1\];/d' \
+	    -e 's/^  reg  csb0_reg;/  reg [DATA_WIDTH-1:0] mem [0:RAM_DEPTH-1];\n  reg  csb0_reg;/' $< > $@
+
+$(CHECKS)/reset_x.vvp: tests/reset_x/reset_x_tb.v $(wildcard rtl/*.v) $(CHECKS)/sram_model.v
+	iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#0 -o $@ -s reset_x_tb $^ \
+	    $(KIT_CELLS)/primitives.v $(KIT_CELLS)/sky130_fd_sc_hd.v
+
+check-reset-x: $(CHECKS)/reset_x.vvp
+	vvp -n $< | tee $(CHECKS)/reset_x.log
+	grep -q "RESET X CHECK PASSED" $(CHECKS)/reset_x.log
+
+check-reset-x-bad: $(CHECKS)/reset_x.vvp
+	vvp -n $< +skip_dsp_reset | tee $(CHECKS)/reset_x_bad.log
+	! grep -q "RESET X CHECK PASSED" $(CHECKS)/reset_x_bad.log
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -57,7 +57,8 @@ sky130A PDK in `$PDK_ROOT`.
     bash .ci/run
 
 It runs `signoff run signoff/mondego_dec.toml --only lock,design,bench,coverage,mutants`,
-the flow through global placement (`make place`), `signoff run --early` on the
+the four-state reset simulation (`make check-reset-x`), the flow through
+global placement (`make place`), `signoff run --early` on the
 placed database (`make early`) and the floorplan and scan check
 (`make check-floorplan`), and ends with a count of passed and failed steps.
 
@@ -93,5 +94,6 @@ final`) exist as targets but have not yet given a tree within its targets.
 The block is flat, so the project's flat-timing check across a hierarchy does
 not apply. The project's own checks still to be written with the clock stage
 are the insertion, skew and phase report, the SRAM clock order check, the
-scan shift simulation through every chain and the four-state reset
-simulation.
+scan shift simulation through every chain. The four-state reset simulation
+(`make check-reset-x`, Icarus, RTL with the kit's cell models) runs in CI, and
+`make check-reset-x-bad`, which leaves out the dsp reset, shows it failing.

@@ -30,7 +30,7 @@ ORFS     = taskset -c $(CPU_SET) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Ma
            DESIGN_CONFIG=$(CURDIR)/$(CONFIG) WORK_HOME=$(CURDIR)/$(BUILD) NUM_CORES=$(NUM_CORES)
 OPENROAD = taskset -c $(CPU_SET) openroad -no_init -threads $(NUM_CORES) -exit
 
-.PHONY: all synth floorplan place cts route final views check-floorplan early check-reset-x check-reset-x-bad clean-flow FORCE
+.PHONY: all synth floorplan place cts route final views check-floorplan early check-reset-x check-reset-x-bad check-scan check-scan-bad clean-flow FORCE
 all: place
 
 # ------------------------------------------------------------------------------
@@ -187,6 +187,30 @@ check-reset-x: $(CHECKS)/reset_x.vvp
 check-reset-x-bad: $(CHECKS)/reset_x.vvp
 	vvp -n $< +skip_dsp_reset | tee $(CHECKS)/reset_x_bad.log
 	! grep -q "RESET X CHECK PASSED" $(CHECKS)/reset_x_bad.log
+
+# Scan shift through every chain of the placed netlist, entering scan with
+# clk_a stopped and leaving it with scan_clk stopped. The bad variant reads the
+# floorplan's netlist, whose chains are not stitched yet, and must fail.
+SCAN_DATABASE ?= $(RESULTS)/3_place.odb
+
+$(CHECKS)/scan_%.v: FORCE
+	@mkdir -p $(@D)
+	echo "read_db $(SCAN_DATABASE); write_verilog $@" > $(CHECKS)/write_$*.tcl
+	$(OPENROAD) $(CHECKS)/write_$*.tcl > $(CHECKS)/write_$*.log 2>&1
+
+$(CHECKS)/scan_%.vvp: $(CHECKS)/scan_%.v tests/scan_shift/scan_shift_tb.v $(CHECKS)/sram_model.v
+	iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#0 -o $@ -s scan_shift_tb tests/scan_shift/scan_shift_tb.v $< \
+	    $(CHECKS)/sram_model.v $(KIT_CELLS)/primitives.v $(KIT_CELLS)/sky130_fd_sc_hd.v
+
+check-scan: $(STAMPS)/place.done
+	$(MAKE) --no-print-directory $(CHECKS)/scan_good.vvp
+	vvp -n $(CHECKS)/scan_good.vvp | grep -v "WARNING: Writing" | tee $(CHECKS)/scan_good.log
+	grep -q "SCAN SHIFT CHECK PASSED" $(CHECKS)/scan_good.log
+
+check-scan-bad: $(STAMPS)/place.done
+	$(MAKE) --no-print-directory $(CHECKS)/scan_bad.vvp SCAN_DATABASE=$(RESULTS)/2_floorplan.odb
+	vvp -n $(CHECKS)/scan_bad.vvp | grep -v "WARNING: Writing" | tee $(CHECKS)/scan_bad.log
+	! grep -q "SCAN SHIFT CHECK PASSED" $(CHECKS)/scan_bad.log
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -46,7 +46,7 @@ The findings of the first review are listed in the next table.
      - A falling-edge head or tail flop of a chain has no time at a 20 ns scan budget.
      - high
      - The four falling-edge capture flops are not scanned. Chains begin and end on rising-edge flops.
-     - Scan insertion and the floorplan check
+     - Scan insertion, the floorplan check and ``make check-scan``
    * - R5
      - Skew over every clk_a register counts the mux flops at 0.3 ns against 3.5 ns.
      - high
@@ -56,7 +56,7 @@ The findings of the first review are listed in the next table.
      - With the functional clocks stopped, scan_mode could not clear the functional side, and a dsp reset reset the test mux.
      - medium
      - scan_mode clears the outgoing side directly, the incoming side enables at its own low phase, and dsp_rst_n does not reach the test mux.
-     - ``test=scan``
+     - ``test=scan`` and ``make check-scan`` (scan entry with clk_a stopped, exit with scan_clk stopped)
    * - R7
      - An asynchronous reset or a scan shift changed mod_tune inside the modulator's setup and hold window.
      - medium

@@ -93,7 +93,12 @@ final`) exist as targets but have not yet given a tree within its targets.
 
 The block is flat, so the project's flat-timing check across a hierarchy does
 not apply. The project's own checks still to be written with the clock stage
-are the insertion, skew and phase report, the SRAM clock order check, the
-scan shift simulation through every chain. The four-state reset simulation
+are the insertion, skew and phase report and the SRAM clock order check. The
+four-state reset simulation
 (`make check-reset-x`, Icarus, RTL with the kit's cell models) runs in CI, and
 `make check-reset-x-bad`, which leaves out the dsp reset, shows it failing.
+The scan shift simulation (`make check-scan`, Icarus on the placed netlist,
+1.9 min) shifts a pattern through all nine chains (eight of 493 to 494 flops
+and one of 503), entering scan with clk_a stopped and leaving it with
+scan_clk stopped. `make check-scan-bad` runs it on the floorplan's netlist,
+whose chains are not stitched, and fails as it must.

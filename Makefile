@@ -30,7 +30,7 @@ ORFS     = taskset -c $(CPU_SET) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Ma
            DESIGN_CONFIG=$(CURDIR)/$(CONFIG) WORK_HOME=$(CURDIR)/$(BUILD) NUM_CORES=$(NUM_CORES)
 OPENROAD = taskset -c $(CPU_SET) openroad -no_init -threads $(NUM_CORES) -exit
 
-.PHONY: all synth floorplan place cts route final views check-floorplan early check-reset-x check-reset-x-bad check-scan check-scan-bad clean-flow FORCE
+.PHONY: all synth floorplan place cts route final views check-floorplan early check-reset-x check-reset-x-bad check-scan check-scan-bad signoff cases clean-flow FORCE
 all: place
 
 # ------------------------------------------------------------------------------
@@ -211,6 +211,14 @@ check-scan-bad: $(STAMPS)/place.done
 	$(MAKE) --no-print-directory $(CHECKS)/scan_bad.vvp SCAN_DATABASE=$(RESULTS)/2_floorplan.odb
 	vvp -n $(CHECKS)/scan_bad.vvp | grep -v "WARNING: Writing" | tee $(CHECKS)/scan_bad.log
 	! grep -q "SCAN SHIFT CHECK PASSED" $(CHECKS)/scan_bad.log
+
+# Full sign-off: every stage to GDS, the command, and the project's own checks
+signoff: final check-floorplan check-scan check-reset-x
+	signoff run signoff/mondego_dec.toml
+
+# Test vectors from the reference model
+cases:
+	$(MAKE) -C model cases check
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -18,4 +18,6 @@ ss_100C_1v60 in wide mode unless the record says otherwise.
                                                                           (3 lanes)
    02   placement           +0.889     0         +0.471  0         -      3,755,477
                                                                           (core L)
+   03   clock tree (misses  +2.184     0         +0.232  -         -      3,755,477
+        3.5 ns / 0.6 ns)                                                  (core L)
    ===  ==================  =========  ========  ======  ========  =====  ===========

@@ -1,13 +1,349 @@
 # ==============================================================================
-# clock.tcl : constraints and timing repair once the tree is built
+# clock.tcl : dsp_clk tree branches, bb_clk tap and timing repair
 # ==============================================================================
+
+# The flow sources this file before and after the tree builder. The first pass
+# sets up the branches and leaves a mark for the second.
+global mondego_branches
+
+set block [ord::get_db_block]
+set root  [[$block findInst u_test_mux/u_combine] findITerm X]
+set port_buffer [[[$block findBTerm bb_clk] getNet] getFirstOutput]
+
+proc dbu {value} {
+    return [ord::microns_to_dbu $value]
+}
+
+if {![info exists mondego_branches]} {
+    source $::env(MONDEGO_FLOW)/legalize.tcl
+
+    # --------------------------------------------------------------------------
+    # First level at the root
+    # --------------------------------------------------------------------------
+
+    # Port buffering put a delay cell on the root net at the far edge. It is
+    # taken off for the tree builder and tapped from a leaf afterwards.
+    set port_inst [$port_buffer getInst]
+    [$port_inst findITerm A] disconnect
+    $port_inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+
+    # The clock gates hang on the root net, so that each gated tree starts at
+    # the first level instead of below a leaf of the ungated tree. The builder
+    # moves each gate to the middle of its sinks.
+    set root_x [lindex [[$root getInst] getLocation] 0]
+    set root_y [lindex [[$root getInst] getLocation] 1]
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+            lappend gates $inst
+        }
+    }
+    set column 0
+    foreach gate $gates {
+        $gate swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+        $gate setLocation [expr {$root_x - [dbu 12] * $column}] [expr {$root_y + [dbu 8.16]}]
+        $gate setPlacementStatus PLACED
+        incr column
+    }
+
+    # Ungated branch
+    set root_net [$root getNet]
+    set free_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] dsp_clk_free_root]
+    set free_net [odb::dbNet_create $block dsp_clk_free]
+    $free_net setSigType CLOCK
+    $free_buffer setLocation $root_x [expr {$root_y + [dbu 13.6]}]
+    $free_buffer setPlacementStatus PLACED
+    foreach iterm [$root_net getITerms] {
+        if {[$iterm isOutputSignal] || [lsearch $gates [$iterm getInst]] >= 0} continue
+        $iterm disconnect
+        $iterm connect $free_net
+    }
+    [$free_buffer findITerm A] connect $root_net
+    [$free_buffer findITerm X] connect $free_net
+    global_connect
+
+    # --------------------------------------------------------------------------
+    # Nets for the tree builder
+    # --------------------------------------------------------------------------
+
+    # The builder gets the branch nets by name, so that the short root net
+    # stays as it is. ring_clk must be listed too, or it gets no tree.
+    set mondego_branches [list $free_net]
+    foreach gate $gates {
+        lappend mondego_branches [[$gate findITerm GCLK] getNet]
+    }
+    set clock_nets [lmap net $mondego_branches {$net getName}]
+    lappend clock_nets [[[$block findBTerm ring_clk] getNet] getName]
+    set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets [join $clock_nets]]
+    return
+}
+
+# ------------------------------------------------------------------------------
+# Constraints once the tree stands
+# ------------------------------------------------------------------------------
 
 # Port budgets count from the tree's mean arrival, and bb_clk gets its copies
 # of dsp_clk only now, so the SDC is read again before repair.
 set ::clock_tree_built 1
 read_sdc $::env(MONDEGO_SDC)
-
 estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Branch latencies
+# ------------------------------------------------------------------------------
+
+# Latencies count from the root pin. With every mode in the session the
+# arrival is the latest of the three, and the root carries the same offset.
+proc latency {pin} {
+    return [expr {[get_property $pin arrival_max_rise] - $::root_arrival}]
+}
+
+proc tree_walk {net} {
+    set sinks   {}
+    set leaves  {}
+    set queue   [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        set leaf 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set outputs {}
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend outputs [$output getNet]
+                }
+            }
+            if {[regexp {clkbuf|clkdlybuf|clkinv|sdlclkp} [[$inst getMaster] getName]] && [llength $outputs]} {
+                lappend queue {*}$outputs
+            } elseif {[llength $outputs] == 0 && [regexp {clkbuf|clkdlybuf|clkinv} [[$inst getMaster] getName]]} {
+                continue
+            } else {
+                lappend sinks [$inst getName]/[[$iterm getMTerm] getName]
+                set leaf 1
+            }
+        }
+        if {$leaf} {
+            lappend leaves $net
+        }
+    }
+    return [list $sinks $leaves]
+}
+
+proc branch_span {net} {
+    set first  1e9
+    set last  -1e9
+    foreach name [lindex [tree_walk $net] 0] {
+        set pin [get_pins $name]
+        if {[get_property $pin arrival_max_rise] eq "-INF"} continue
+        set value [latency $pin]
+        set first [expr {min($first, $value)}]
+        set last  [expr {max($last, $value)}]
+    }
+    return [list $first $last]
+}
+
+proc report_branches {label} {
+    global mondego_branches
+    foreach net $mondego_branches {
+        lassign [branch_span $net] first last
+        puts [format "%-8s %-32s %6.3f to %6.3f ns" $label [$net getName] $first $last]
+    }
+}
+
+proc driven_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return ""
+}
+
+proc connect_pin {iterm net} {
+    $iterm disconnect
+    $iterm connect $net
+}
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins
+# ------------------------------------------------------------------------------
+
+# The builder puts each gate's SRAM pins on a tree of their own, which came out
+# a stage early. Each SRAM's pins move to the leaf that clocks most of its own
+# bank's registers, so that those registers are clocked no later than the
+# macro. The emptied macro tree is removed.
+set db [ord::get_db]
+foreach branch $mondego_branches {
+    lassign [tree_walk $branch] sinks leaves
+    set macro_roots {}
+    foreach name $sinks {
+        set sink [$block findITerm $name]
+        if {$sink eq "NULL" || ![[$sink getInst] isBlock]} continue
+        set macro [$sink getInst]
+        set bank [string range [$macro getName] 0 [string last / [$macro getName]]]
+        set best ""
+        foreach leaf $leaves {
+            set count 0
+            foreach iterm [$leaf getITerms] {
+                if {[string first $bank [[$iterm getInst] getName]] == 0 && ![[$iterm getInst] isBlock]} {
+                    incr count
+                }
+            }
+            if {$count && ($best eq "" || $count > [lindex $best 0])} {
+                set best [list $count $leaf]
+            }
+        }
+        if {$best eq ""} continue
+        set net [$sink getNet]
+        connect_pin $sink [lindex $best 1]
+        if {$net eq $branch} continue
+
+        # Climb to the macro tree's top buffer on the branch net
+        set top [[$net getFirstOutput] getInst]
+        while {[[$top findITerm A] getNet] ne $branch} {
+            set top [[[[$top findITerm A] getNet] getFirstOutput] getInst]
+        }
+        lappend macro_roots $top
+    }
+
+    # Empty macro trees: every net below holds only buffers and dummy loads
+    foreach top [lsort -unique $macro_roots] {
+        if {[llength [lindex [tree_walk [driven_net $top]] 0]]} continue
+        set doomed [list $top]
+        set queue [list [driven_net $top]]
+        while {[llength $queue]} {
+            set queue [lassign $queue next]
+            foreach iterm [$next getITerms] {
+                if {![$iterm isInputSignal]} continue
+                lappend doomed [$iterm getInst]
+                set below [driven_net [$iterm getInst]]
+                if {$below ne ""} {
+                    lappend queue $below
+                }
+            }
+        }
+        set nets [lmap inst $doomed {driven_net $inst}]
+        foreach inst $doomed {
+            odb::dbInst_destroy $inst
+        }
+        foreach net [lsort -unique $nets] {
+            if {$net ne "" && [llength [$net getITerms]] == 0} {
+                odb::dbNet_destroy $net
+            }
+        }
+        puts "removed  [llength $doomed] cells of an empty macro tree"
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Trunk
+# ------------------------------------------------------------------------------
+
+# The builder moved each gate and the ungated root buffer to the middle of its
+# own sinks, which left the test mux to drive every trunk wire. The root buffer
+# goes back beside the test mux, and each gate gets a trunk buffer there.
+set root_net [$root getNet]
+lassign [[$root getInst] getLocation] root_x root_y
+set trunk_drivers {}
+set index 0
+foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set load [$iterm getInst]
+    set x [expr {$root_x - [dbu 10] * $index}]
+    set y [expr {$root_y + [dbu 2.72]}]
+    incr index
+    if {![string match *sdlclkp* [[$load getMaster] getName]]} {
+        $load setLocation $x $y
+        lappend trunk_drivers [list $load [driven_net $load]]
+        continue
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__clkbuf_16] dsp_clk_trunk_$index]
+    set net [odb::dbNet_create $block dsp_clk_trunk_$index]
+    $net setSigType CLOCK
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    connect_pin $iterm $net
+    [$buffer findITerm A] connect $root_net
+    [$buffer findITerm X] connect $net
+    lappend trunk_drivers [list $buffer [driven_net $load]]
+}
+global_connect
+estimate_parasitics -placement
+
+set ::root_arrival [get_property [get_pins u_test_mux/u_combine/X] arrival_max_rise]
+report_branches trunk
+
+# ------------------------------------------------------------------------------
+# Branch balance
+# ------------------------------------------------------------------------------
+
+# Each trunk driver takes the cell that brings its branch's middle closest to
+# the latest branch's middle. Only the driver's cell changes, so the wire and
+# the tree below stay as built.
+set trunk_cells {clkbuf_16 clkbuf_8 clkbuf_4 clkdlybuf4s15_2 clkdlybuf4s18_2 clkdlybuf4s25_2}
+set middles {}
+foreach net $mondego_branches {
+    lassign [branch_span $net] first last
+    lappend middles [expr {($first + $last) / 2.0}]
+}
+set target [tcl::mathfunc::max {*}$middles]
+foreach entry $trunk_drivers {
+    lassign $entry driver net
+    set best ""
+    foreach cell $trunk_cells {
+        $driver swapMaster [$db findMaster sky130_fd_sc_hd__$cell]
+        lassign [branch_span $net] first last
+        set error [expr {abs(($first + $last) / 2.0 - $target)}]
+        if {$best eq "" || $error < [lindex $best 0]} {
+            set best [list $error $cell]
+        }
+    }
+    $driver swapMaster [$db findMaster sky130_fd_sc_hd__[lindex $best 1]]
+    puts [format "balance  %-32s %s" [$net getName] [lindex $best 1]]
+}
+report_branches balanced
+
+# ------------------------------------------------------------------------------
+# bb_clk tap
+# ------------------------------------------------------------------------------
+
+# The port buffer takes the place of the leaf buffer nearest the port, so that
+# bb_clk sits at the depth of the registers. Of that buffer's input and output
+# nets, the one that brings bb_clk nearer the tree's middle is kept.
+lassign [tree_walk [lindex $mondego_branches 0]] free_sinks free_leaves
+lassign [[$port_buffer getInst] getLocation] port_x port_y
+set nearest ""
+foreach net $free_leaves {
+    set driver [[$net getFirstOutput] getInst]
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $driver]
+    }
+}
+set leaf_buffer [lindex $nearest 1]
+
+set port_input [[$port_buffer getInst] findITerm A]
+set port_output [get_pins [[$port_buffer getInst] getName]/X]
+set best ""
+foreach net [list [[$leaf_buffer findITerm A] getNet] [[$leaf_buffer findITerm X] getNet]] {
+    $port_input connect $net
+    estimate_parasitics -placement
+    set value [latency $port_output]
+    puts [format "bb_clk tap %-32s %6.3f ns against %6.3f ns" [$net getName] $value $target]
+    if {$best eq "" || abs($value - $target) < [lindex $best 0]} {
+        set best [list [expr {abs($value - $target)}] $net]
+    }
+    $port_input disconnect
+}
+$port_input connect [lindex $best 1]
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement

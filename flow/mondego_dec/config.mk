@@ -79,8 +79,10 @@ export SKIP_REPORT_METRICS    = 1
 # Clock tree
 # ------------------------------------------------------------------------------
 
+# The clock script runs on both sides of the tree builder. Before it, the
+# script gives the builder its branch nets through CTS_ARGS.
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL            = $(MONDEGO_FLOW)/legalize.tcl
+export PRE_CTS_TCL            = $(MONDEGO_FLOW)/clock.tcl
 export POST_CTS_TCL           = $(MONDEGO_FLOW)/clock.tcl
 export HOLD_SLACK_MARGIN      = 0.05
 export SETUP_SLACK_MARGIN     = 0.0

@@ -1,0 +1,132 @@
+# ==============================================================================
+# clock_report.tcl : dsp_clk insertion, skew and phase by mode
+# ==============================================================================
+
+set database $::env(MONDEGO_DATABASE)
+# One mode a session, because a second read_sdc adds to the first
+set modes    [list $::env(MONDEGO_MODE)]
+
+set insertion_limit 3.5
+set skew_limit      0.6
+set phase_limit     6.0
+
+read_db $database
+read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty $::env(MONDEGO_SRAM_LIB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Sinks below the test mux
+# ------------------------------------------------------------------------------
+
+# The walk passes buffers, inverters and clock gates and stops at register and
+# macro clock pins and at the bb_clk port. The mux flops hang on the source
+# clocks above the test mux, so they never enter it.
+set sinks    {}
+set inverted {}
+set cells    0
+set queue    [list [list [[$block findInst u_test_mux/u_combine] findITerm X] 0]]
+while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry driver parity
+    set net [$driver getNet]
+    if {$net eq "NULL"} continue
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            lappend sinks [list port [$bterm getName] $parity]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst   [$iterm getInst]
+        set master [$inst getMaster]
+        set cell   [$master getName]
+        set name   [$inst getName]/[[$iterm getMTerm] getName]
+        if {[$master isBlock] || [regexp {__(df|dl|sdf|edf)} $cell] && ![regexp {clkp} $cell]} {
+            lappend sinks [list pin $name $parity]
+        } elseif {[regexp {__(clkbuf|buf|clkdlybuf|dlygate|dlymetal|clkinv|inv|sdlclkp|dlclkp)} $cell]} {
+            set next [expr {[regexp {inv} $cell] ? 1 - $parity : $parity}]
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    incr cells
+                    lappend queue [list $output $next]
+                }
+            }
+        } else {
+            lappend sinks [list pin $name $parity]
+        }
+    }
+}
+puts [format "Tree: %d sinks, %d buffers, inverters and gates" [llength $sinks] $cells]
+
+# ------------------------------------------------------------------------------
+# Figures by mode
+# ------------------------------------------------------------------------------
+
+set failures 0
+foreach mode $modes {
+    set ::clock_tree_built 1
+    read_sdc constraints/mondego_dec_$mode.sdc
+    estimate_parasitics -placement
+    set period [get_property [get_clocks dsp_clk] period]
+
+    set first {}
+    set last  {}
+    set phase {}
+    foreach sink $sinks {
+        lassign $sink kind name parity
+        if {$kind eq "port"} {
+            set object [sta::find_pin $name]
+        } else {
+            set object [get_pins $name]
+        }
+        set rise [get_property $object arrival_max_rise]
+        set fall [get_property $object arrival_max_fall]
+
+        # An inverted sink sees the rising edge of dsp_clk as its falling edge
+        if {$parity} {
+            lassign [list $fall $rise] rise fall
+        }
+        set high [expr {$fall - $rise}]
+        set low  [expr {$period - $high}]
+        set short [expr {min($high, $low)}]
+        if {$first eq "" || $rise < [lindex $first 0]} { set first [list $rise $name] }
+        if {$last eq ""  || $rise > [lindex $last 0]}  { set last  [list $rise $name] }
+        if {$phase eq "" || $short < [lindex $phase 0]} { set phase [list $short $name] }
+    }
+    set insertion [lindex $last 0]
+    set skew      [expr {[lindex $last 0] - [lindex $first 0]}]
+
+    puts [format "%-7s insertion %6.3f ns  skew %6.3f ns  shortest phase %6.3f ns" $mode $insertion $skew [lindex $phase 0]]
+    puts [format "        earliest %6.3f at %s" {*}$first]
+    puts [format "        latest   %6.3f at %s" {*}$last]
+    puts [format "        phase    %6.3f at %s" {*}$phase]
+    set bb [lsearch -index 1 -inline $sinks bb_clk]
+    if {$bb ne ""} {
+        puts [format "        bb_clk   %6.3f" [get_property [sta::find_pin bb_clk] arrival_max_rise]]
+    }
+
+    # Shift mode insertion is reported and not bound
+    if {$mode ne "shift" && $insertion > $insertion_limit} {
+        puts "FAIL: $mode insertion [format %.3f $insertion] ns over $insertion_limit ns"
+        incr failures
+    }
+    if {$skew > $skew_limit} {
+        puts "FAIL: $mode skew [format %.3f $skew] ns over $skew_limit ns"
+        incr failures
+    }
+    if {[lindex $phase 0] < $phase_limit} {
+        puts "FAIL: $mode shortest phase [format %.3f [lindex $phase 0]] ns under $phase_limit ns"
+        incr failures
+    }
+
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+}
+
+if {$failures} {
+    puts "Clock report: $failures failures"
+    exit 1
+}
+puts "Clock report: pass"

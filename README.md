@@ -18,8 +18,9 @@ The picture is the placed design of run 02 (top band with the three lane
 columns, the left leg below it, the notch empty).
 
 **Status: not signed off.** The RTL, its testbench and the placed design exist.
-Clock tree, routing, GDS and the full sign-off run are still to come, so every
-layout and timing check of `signoff` is open (see `signoff/pending`).
+The first clock tree misses its insertion and skew bounds (run 03), and
+routing, GDS and the full sign-off run are still to come, so every layout and
+timing check of `signoff` is open (see `signoff/pending`).
 
 ## Targets and results
 
@@ -41,7 +42,7 @@ placement figures from run 02 (`runs/02_placement.rst`).
 | Setup WNS at placement, ss, narrow | within 5% of 16.667 ns | +2.46 ns | run 02 |
 | Setup WNS at placement, ss, shift | within 5% of 40 ns | +4.94 ns | run 02 |
 | Setup and hold after routing, all modes | no negative slack | not run | |
-| dsp_clk insertion and skew | 3.5 ns, 0.6 ns | not run (no tree yet) | |
+| dsp_clk insertion and skew, ss | 3.5 ns, 0.6 ns | 4.97 ns, 0.82 ns (missed) | run 03 |
 | IR drop | 3% per rail | not run | |
 | DRC and LVS | clean | not run | |
 
@@ -88,8 +89,8 @@ placed database (`make early`) and the floorplan and scan check
 | `make -C model cases check` | test vectors and the model's own check |
 
 Each stage saves its database under `build/flow` and reruns only when the
-content of its inputs changes. The stages after placement (`make cts route
-final`) exist as targets but have not yet given a tree within its targets.
+content of its inputs changes. `make cts` builds the tree of run 03, and
+`make route final` exist as targets but have not been run.
 
 The block is flat, so the project's flat-timing check across a hierarchy does
 not apply. The project's own checks still to be written with the clock stage

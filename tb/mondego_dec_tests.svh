@@ -1188,6 +1188,109 @@
     reg_read(STATUS_ADDRESS, data);
     if (data[3] != 1'b0 || data[1] != 1'b1)
       fail($sformatf("STATUS reads %h while outputs are valid", data));
+    held_copy();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Page copy stopped by CONTROL.run
+  // ---------------------------------------------------------------------------
+
+  // The copy writes page 0 and then page 1 of one tap before it moves on, so a
+  // copy that a held restart stops leaves page 1 level with page 0 or one tap
+  // behind it. The dsp reset starts the copy at a known edge, and its release
+  // is moved one dsp_clk period per trial against a CONTROL write that clears
+  // run, so that the stop falls on both kinds of copy cycle.
+  task automatic held_copy();
+    int        id;
+    bit        accepted;
+    bit [31:0] data;
+    bit [31:0] old_word [16];
+    bit [31:0] new_word [16];
+    bit        copied [3];
+    int        low;
+    int        high;
+    int        middle;
+    int        page_0_taps;
+    int        level_count;
+    int        behind_count;
+    real       lead;
+
+    step("page copy after a dsp reset, stopped by a CONTROL write that clears run");
+    check_state = CHECK_OFF;
+    for (int t = 0; t < 16; t++) begin
+      old_word[t] = {8'h00, 24'(next_random(random_test))};
+      new_word[t] = {8'h00, ~old_word[t][23:0]};
+      coef_write(0, 48 + t, old_word[t]);
+      coef_write(0, t, new_word[t]);
+    end
+
+    level_count  = 0;
+    behind_count = 0;
+    for (int trial = 0; trial < 12; trial++) begin
+
+      // pages from plan set 1
+      reg_write(CONTROL_ADDRESS, 32'h0000_0011);
+
+      // reset released ahead of the request of the run write
+      // The node raises the request at the ring_clk edge that ends frame
+      // cycle 4, which comes 199 ns after wait_cycle returns in cycle 3.
+      node_send(1'b1, CONTROL_ADDRESS, 32'h0000_0006, id);
+      wait_frame_started(id);
+      dsp_rst_n = 1'b0;
+      lead = (trial + 0.4) * dsp_period;
+      wait_cycle(frame_cycle[id] + 3);
+      #(199.0 - lead);
+      dsp_rst_n = 1'b1;
+      mirror_dsp_reset();
+      node_result(id, "CONTROL write during the page copy", accepted, data);
+      if (accepted)
+        mirror_control = 32'h0000_0006;
+
+      // page 0 taps copied from plan set 0
+      low  = 0;
+      high = 16;
+      while (low < high) begin
+        middle = (low + high) / 2;
+        reg_read(coef_address(0, 192 + middle), data);
+        if (data == new_word[middle])
+          low = middle + 1;
+        else begin
+          if (data != old_word[middle])
+            fail($sformatf("page 0 word of lane 0 tap %0d reads %h, neither plan set 0 (%h) nor plan set 1 (%h)",
+                           middle, data, new_word[middle], old_word[middle]));
+          high = middle;
+        end
+      end
+      page_0_taps = low;
+      note($sformatf("dsp reset released %0.1f ns ahead of the request of the run write: accepted %0d, %0d page 0 taps copied",
+                     lead, accepted, page_0_taps));
+      if (!accepted || page_0_taps < 2 || page_0_taps > 15)
+        continue;
+
+      // page 1 around the same tap
+      for (int k = 0; k < 3; k++) begin
+        reg_read(coef_address(0, 224 + page_0_taps - 2 + k), data);
+        copied[k] = data == new_word[page_0_taps - 2 + k];
+        if (!copied[k] && data != old_word[page_0_taps - 2 + k])
+          fail($sformatf("page 1 word of lane 0 tap %0d reads %h, neither plan set 0 (%h) nor plan set 1 (%h)",
+                         page_0_taps - 2 + k, data, new_word[page_0_taps - 2 + k], old_word[page_0_taps - 2 + k]));
+      end
+      if (!copied[0] || copied[2])
+        fail($sformatf("a copy stopped by CONTROL.run left %0d page 0 taps, but page 1 taps %0d to %0d read copied %0b%0b%0b",
+                       page_0_taps, page_0_taps - 2, page_0_taps, copied[0], copied[1], copied[2]));
+      else if (copied[1])
+        level_count++;
+      else
+        behind_count++;
+    end
+    note($sformatf("copies stopped mid-way: %0d with page 1 level, %0d with page 1 one tap behind", level_count, behind_count));
+    if (level_count == 0 || behind_count == 0)
+      fail($sformatf("the run writes stopped %0d copies with page 1 level and %0d with it one tap behind, expected both",
+                     level_count, behind_count));
+
+    step("back to a checked epoch");
+    reset_from_unknown();
+    wait_outputs(4);
   endtask
 
   // ---------------------------------------------------------------------------

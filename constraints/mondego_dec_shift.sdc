@@ -28,14 +28,14 @@ set_case_analysis 1 [get_pins u_test_mux/u_enable_scan/Q]
 # The rate mux keeps its last source while the chains shift, and the test mux
 # has turned that side off. clk_a stands for either source, so that each
 # functional-side flop of the test mux sees one clock.
-create_generated_clock -name func_clk -source [get_ports clk_a] -master_clock clk_a -combinational [get_pins u_rate_mux/u_combine/X]
+create_generated_clock -name func_clk -source [get_ports clk_a] -master_clock clk_a -combinational [get_pins u_rate_mux/u_combine/Y]
 set_clock_uncertainty -setup 0.5  [get_clocks func_clk]
 set_clock_uncertainty -hold  0.05 [get_clocks func_clk]
 
 # dsp_clk is scan_clk after the test mux, created at its output that roots the tree
-create_generated_clock -name dsp_clk -source [get_ports scan_clk] -master_clock scan_clk -combinational [get_pins u_test_mux/u_combine/X]
+create_generated_clock -name dsp_clk -source [get_ports scan_clk] -master_clock scan_clk -combinational [get_pins u_test_mux/u_combine/Y]
 # bb_clk forwards dsp_clk to the baseband, which times its data against the port
-create_generated_clock -name bb_clk -source [get_pins u_test_mux/u_combine/X] -master_clock dsp_clk -combinational [get_ports bb_clk]
+create_generated_clock -name bb_clk -source [get_pins u_test_mux/u_combine/Y] -master_clock dsp_clk -combinational [get_ports bb_clk]
 set_clock_uncertainty -setup 0.5  [get_clocks {dsp_clk bb_clk}]
 set_clock_uncertainty -hold  0.05 [get_clocks {dsp_clk bb_clk}]
 

@@ -32,14 +32,14 @@ set_case_analysis 0 [get_pins u_test_mux/u_enable_scan/Q]
 # func_clk is clk_a after the rate mux. The timer ignores case analysis when it
 # lists the clocks at a flop, so this clock keeps the other source off the
 # test mux's functional-side flops.
-create_generated_clock -name func_clk -source [get_ports clk_a] -master_clock clk_a -combinational [get_pins u_rate_mux/u_combine/X]
+create_generated_clock -name func_clk -source [get_ports clk_a] -master_clock clk_a -combinational [get_pins u_rate_mux/u_combine/Y]
 set_clock_uncertainty -setup 0.5  [get_clocks func_clk]
 set_clock_uncertainty -hold  0.05 [get_clocks func_clk]
 
 # dsp_clk is clk_a after both muxes, created at the test mux output that roots the tree
-create_generated_clock -name dsp_clk -source [get_pins u_rate_mux/u_combine/X] -master_clock func_clk -combinational [get_pins u_test_mux/u_combine/X]
+create_generated_clock -name dsp_clk -source [get_pins u_rate_mux/u_combine/Y] -master_clock func_clk -combinational [get_pins u_test_mux/u_combine/Y]
 # bb_clk forwards dsp_clk to the baseband, which times its data against the port
-create_generated_clock -name bb_clk -source [get_pins u_test_mux/u_combine/X] -master_clock dsp_clk -combinational [get_ports bb_clk]
+create_generated_clock -name bb_clk -source [get_pins u_test_mux/u_combine/Y] -master_clock dsp_clk -combinational [get_ports bb_clk]
 set_clock_uncertainty -setup 0.4  [get_clocks {dsp_clk bb_clk}]
 set_clock_uncertainty -hold  0.05 [get_clocks {dsp_clk bb_clk}]
 

@@ -356,7 +356,9 @@ Either of clk_a and clk_b may stop while it is not selected.
 
 The rate select is a ring_clk register (RATE_SELECT), because ring_clk always
 runs while clk_a or clk_b may stop. ``rate_clock_mux`` gives
-``(clk_a AND enable_a) OR (clk_b AND enable_b)``. Each enable flop is clocked
+``(clk_a AND enable_a) OR (clk_b AND enable_b)``, built as two NAND gates and a
+combining NAND gate, which takes about half the delay of an AND-OR pair at the
+slow corner. Each enable flop is clocked
 on the falling edge of its own clock, so that it changes only in that clock's
 low phase, and takes its request through a two-stage synchronizer in its clock
 together with the other clock's enable, so that it rises only when the other
@@ -378,7 +380,8 @@ every word that it uses after the restart is at the new rate.
 6.3 Test mux
 ------------
 
-``test_clock_mux`` selects scan_clk while scan_mode is 1. scan_mode clears the
+``test_clock_mux`` selects scan_clk while scan_mode is 1, with the same NAND
+structure as the rate mux. scan_mode clears the
 outgoing side's enable directly, because a stopped clock cannot clear it, and
 the incoming side enables at its own low phase through its own synchronizer.
 A short phase at scan entry or exit is allowed because a scan load or a dsp

@@ -189,25 +189,27 @@ module rate_clock_mux (
     // Gating and combining
     // -------------------------------------------------------------------------
 
-    wire gated_a;
-    wire gated_b;
+    // NAND pairs pass each clock inverted and the combining NAND restores it.
+    // They take half the delay of an AND-OR pair at the slow corner.
+    wire gated_a_n;
+    wire gated_b_n;
 
-    sky130_fd_sc_hd__and2_4 u_gate_a (
+    sky130_fd_sc_hd__nand2_4 u_gate_a (
         .A (clk_a),
         .B (enable_a),
-        .X (gated_a)
+        .Y (gated_a_n)
     );
 
-    sky130_fd_sc_hd__and2_4 u_gate_b (
+    sky130_fd_sc_hd__nand2_4 u_gate_b (
         .A (clk_b),
         .B (enable_b),
-        .X (gated_b)
+        .Y (gated_b_n)
     );
 
-    sky130_fd_sc_hd__or2_4 u_combine (
-        .A (gated_a),
-        .B (gated_b),
-        .X (func_clk)
+    sky130_fd_sc_hd__nand2_4 u_combine (
+        .A (gated_a_n),
+        .B (gated_b_n),
+        .Y (func_clk)
     );
 
 endmodule

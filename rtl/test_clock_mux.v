@@ -57,25 +57,26 @@ module test_clock_mux (
     // Gating and combining
     // -------------------------------------------------------------------------
 
-    wire gated_func;
-    wire gated_scan;
+    // NAND pairs as in the rate mux
+    wire gated_func_n;
+    wire gated_scan_n;
 
-    sky130_fd_sc_hd__and2_4 u_gate_func (
+    sky130_fd_sc_hd__nand2_4 u_gate_func (
         .A (func_clk),
         .B (enable_func),
-        .X (gated_func)
+        .Y (gated_func_n)
     );
 
-    sky130_fd_sc_hd__and2_4 u_gate_scan (
+    sky130_fd_sc_hd__nand2_4 u_gate_scan (
         .A (scan_clk),
         .B (enable_scan),
-        .X (gated_scan)
+        .Y (gated_scan_n)
     );
 
-    sky130_fd_sc_hd__or2_4 u_combine (
-        .A (gated_func),
-        .B (gated_scan),
-        .X (dsp_clk)
+    sky130_fd_sc_hd__nand2_8 u_combine (
+        .A (gated_func_n),
+        .B (gated_scan_n),
+        .Y (dsp_clk)
     );
 
 endmodule

@@ -2,8 +2,7 @@
 # mondego_dec_flow.sdc : all modes at once for placement and routing
 # ==============================================================================
 
-set sdc_mode   flow
-set dsp_clocks {dsp_clk_a dsp_clk_b dsp_clk_scan}
+set sdc_mode flow
 
 source /opt/signoff/sdc.tcl
 source constraints/mondego_dec_clocks.sdc
@@ -13,44 +12,30 @@ source constraints/mondego_dec_clocks.sdc
 # ------------------------------------------------------------------------------
 
 # scan_mode, scan_en and the mux enables stay free, so that every mode's paths
-# are repaired in one database. Each source gets its own copy of dsp_clk on the
-# mux gate that passes it, because two generated clocks on one pin stop the
-# tree builder.
-
-# clk_a as it leaves the rate mux
-create_generated_clock -name dsp_clk_a -source [get_ports clk_a] -master_clock clk_a -combinational [get_pins u_rate_mux/u_gate_a/X]
-# clk_b as it leaves the rate mux
-create_generated_clock -name dsp_clk_b -source [get_ports clk_b] -master_clock clk_b -combinational [get_pins u_rate_mux/u_gate_b/X]
-# scan_clk as it leaves the test mux
-create_generated_clock -name dsp_clk_scan -source [get_ports scan_clk] -master_clock scan_clk -combinational [get_pins u_test_mux/u_gate_scan/X]
-
-set_clock_uncertainty -setup 0.4  [get_clocks dsp_clk_a]
-set_clock_uncertainty -setup 0.5  [get_clocks {dsp_clk_b dsp_clk_scan}]
-set_clock_uncertainty -hold  0.05 [get_clocks {dsp_clk_a dsp_clk_b dsp_clk_scan}]
-
+# are repaired in one database. Each source gets its own copy of dsp_clk at the
+# test mux output. Two generated clocks on one pin stop the tree builder, so
+# the narrow and shift copies join only once the tree stands. Until then wide
+# mode, the shortest period, drives placement.
 set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 
+# clk_a after both muxes
+create_generated_clock -name dsp_clk_a -source [get_ports clk_a] -master_clock clk_a -combinational [get_pins u_test_mux/u_combine/Y]
+set_clock_uncertainty -setup 0.4  [get_clocks dsp_clk_a]
+set_clock_uncertainty -hold  0.05 [get_clocks dsp_clk_a]
+set dsp_clocks {dsp_clk_a}
+
 if {$tree_built} {
-    set_propagated_clock [get_clocks {dsp_clk_a dsp_clk_b dsp_clk_scan}]
+    # clk_b after both muxes
+    create_generated_clock -name dsp_clk_b -source [get_ports clk_b] -master_clock clk_b -combinational -add [get_pins u_test_mux/u_combine/Y]
+    # scan_clk after the test mux
+    create_generated_clock -name dsp_clk_scan -source [get_ports scan_clk] -master_clock scan_clk -combinational -add [get_pins u_test_mux/u_combine/Y]
+    set_clock_uncertainty -setup 0.5  [get_clocks {dsp_clk_b dsp_clk_scan}]
+    set_clock_uncertainty -hold  0.05 [get_clocks {dsp_clk_b dsp_clk_scan}]
+    set dsp_clocks {dsp_clk_a dsp_clk_b dsp_clk_scan}
+    set_propagated_clock [get_clocks $dsp_clocks]
 
-    # bb_clk forwards each copy of dsp_clk. These share one pin, so they are made only once the tree stands.
-    create_generated_clock -name bb_clk_a -source [get_pins u_rate_mux/u_gate_a/X] -master_clock dsp_clk_a -combinational [get_ports bb_clk]
-    # The narrow copy of bb_clk
-    create_generated_clock -name bb_clk_b -source [get_pins u_rate_mux/u_gate_b/X] -master_clock dsp_clk_b -combinational -add [get_ports bb_clk]
-    # The shift copy of bb_clk
-    create_generated_clock -name bb_clk_scan -source [get_pins u_test_mux/u_gate_scan/X] -master_clock dsp_clk_scan -combinational -add [get_ports bb_clk]
-    set_clock_uncertainty -setup 0.4  [get_clocks bb_clk_a]
-    set_clock_uncertainty -setup 0.5  [get_clocks {bb_clk_b bb_clk_scan}]
-    set_clock_uncertainty -hold  0.05 [get_clocks {bb_clk_a bb_clk_b bb_clk_scan}]
-    set_propagated_clock [get_clocks {bb_clk_a bb_clk_b bb_clk_scan}]
-
-    # Only one source passes the muxes at a time
-    set_clock_groups -physically_exclusive -group {dsp_clk_a bb_clk_a} -group {dsp_clk_b bb_clk_b} -group {dsp_clk_scan bb_clk_scan}
-    set baseband_clocks {bb_clk_a bb_clk_b bb_clk_scan}
-} else {
     # Only one source passes the muxes at a time
     set_clock_groups -physically_exclusive -group dsp_clk_a -group dsp_clk_b -group dsp_clk_scan
-    set baseband_clocks {dsp_clk_a dsp_clk_b dsp_clk_scan}
 }
 
 # ------------------------------------------------------------------------------
@@ -60,7 +45,15 @@ if {$tree_built} {
 source constraints/mondego_dec_ports.sdc
 source constraints/mondego_dec_derates.sdc
 
-set scan_reference [at_mean_arrival dsp_clk_scan]
+# Before the tree the shift budgets count against dsp_clk_a, so they take that
+# clock's half period
+if {$tree_built} {
+    set scan_reference [at_mean_arrival dsp_clk_scan]
+    set scan_budget    20.0
+} else {
+    set scan_reference [list -clock dsp_clk_a]
+    set scan_budget    6.7
+}
 set ring_reference [at_mean_arrival ring_clk]
 
 # ------------------------------------------------------------------------------
@@ -72,14 +65,17 @@ set modulator_tune [get_ports {mod_tune[*]}]
 
 set_input_delay  -clock dsp_clk_a -max  4.7            $modulator_data
 set_input_delay  -clock dsp_clk_a -min  1.0            $modulator_data
-set_input_delay  -clock dsp_clk_b -max  4.7 -add_delay $modulator_data
-set_input_delay  -clock dsp_clk_b -min  1.0 -add_delay $modulator_data
 set_output_delay -clock dsp_clk_a -max  4.7            $modulator_tune
 set_output_delay -clock dsp_clk_a -min -0.5            $modulator_tune
-set_output_delay -clock dsp_clk_b -max  4.7 -add_delay $modulator_tune
-set_output_delay -clock dsp_clk_b -min -0.5 -add_delay $modulator_tune
-set_output_delay {*}$scan_reference -max 20.0 -add_delay $modulator_tune
-set_output_delay {*}$scan_reference -min  0.0 -add_delay $modulator_tune
+
+if {$tree_built} {
+    set_input_delay  -clock dsp_clk_b -max  4.7 -add_delay $modulator_data
+    set_input_delay  -clock dsp_clk_b -min  1.0 -add_delay $modulator_data
+    set_output_delay -clock dsp_clk_b -max  4.7 -add_delay $modulator_tune
+    set_output_delay -clock dsp_clk_b -min -0.5 -add_delay $modulator_tune
+    set_output_delay {*}$scan_reference -max 20.0 -add_delay $modulator_tune
+    set_output_delay {*}$scan_reference -min  0.0 -add_delay $modulator_tune
+}
 
 # ------------------------------------------------------------------------------
 # Baseband
@@ -88,25 +84,32 @@ set_output_delay {*}$scan_reference -min  0.0 -add_delay $modulator_tune
 set baseband        [get_ports {bb_i[*] bb_q[*] bb_valid}]
 set forwarded_clock [get_ports bb_clk]
 
-set_output_delay -clock dsp_clk_a    -max  6.7            $forwarded_clock
-set_output_delay -clock dsp_clk_a    -min  0.0            $forwarded_clock
-set_output_delay -clock dsp_clk_b    -max  8.4 -add_delay $forwarded_clock
-set_output_delay -clock dsp_clk_b    -min  0.0 -add_delay $forwarded_clock
-set_output_delay -clock dsp_clk_scan -max 20.0 -add_delay $forwarded_clock
-set_output_delay -clock dsp_clk_scan -min  0.0 -add_delay $forwarded_clock
-
-# Until the tree stands, bb_clk has no clock of its own and the unbuffered root
-# reaches it as data. Its copies of dsp_clk take over once the tree is built.
-if {!$tree_built} {
-    set_false_path -to $forwarded_clock
+# The flow gives bb_clk no clock of its own. A generated clock's latency mixes
+# the slow and fast corners loaded here, which showed the baseband outputs 24 ns
+# late and added hold buffers that the mode SDCs, one corner at a time, never
+# ask for. The outputs count from the port's arrival instead, and the clock
+# script balances the port by hand.
+if {$tree_built} {
+    set baseband_reference [list -reference_pin $forwarded_clock]
+} else {
+    set baseband_reference {}
 }
 
-set_output_delay -clock [lindex $baseband_clocks 0] -max  6.7            $baseband
-set_output_delay -clock [lindex $baseband_clocks 0] -min  0.0            $baseband
-set_output_delay -clock [lindex $baseband_clocks 1] -max  8.3 -add_delay $baseband
-set_output_delay -clock [lindex $baseband_clocks 1] -min  0.0 -add_delay $baseband
-set_output_delay -clock [lindex $baseband_clocks 2] -max 20.0 -add_delay $baseband
-set_output_delay -clock [lindex $baseband_clocks 2] -min  0.0 -add_delay $baseband
+set_output_delay -clock dsp_clk_a {*}$baseband_reference -max 6.7 $baseband
+set_output_delay -clock dsp_clk_a {*}$baseband_reference -min 0.0 $baseband
+
+if {$tree_built} {
+    set_output_delay -clock dsp_clk_b    {*}$baseband_reference -max  8.3 -add_delay $baseband
+    set_output_delay -clock dsp_clk_b    {*}$baseband_reference -min  0.0 -add_delay $baseband
+    set_output_delay -clock dsp_clk_scan {*}$baseband_reference -max 20.0 -add_delay $baseband
+    set_output_delay -clock dsp_clk_scan {*}$baseband_reference -min  0.0 -add_delay $baseband
+}
+
+# The clock reaches bb_clk through buffers only, which the mode SDCs time as a
+# generated clock. Here the port keeps an output delay but is left out of repair.
+set_output_delay -clock dsp_clk_a -max 6.7 $forwarded_clock
+set_output_delay -clock dsp_clk_a -min 0.0 $forwarded_clock
+set_false_path -to $forwarded_clock
 
 # ------------------------------------------------------------------------------
 # Ring
@@ -129,17 +132,17 @@ set dsp_chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3
 set ring_chain_input  [get_ports {scan_in[8]}]
 set ring_chain_output [get_ports {scan_out[8]}]
 
-set_input_delay  {*}$scan_reference -max 20.0 $dsp_chain_inputs
-set_input_delay  {*}$scan_reference -min  0.0 $dsp_chain_inputs
-set_output_delay {*}$scan_reference -max 20.0 $dsp_chain_outputs
-set_output_delay {*}$scan_reference -min  0.0 $dsp_chain_outputs
+set_input_delay  {*}$scan_reference -max $scan_budget $dsp_chain_inputs
+set_input_delay  {*}$scan_reference -min 0.0          $dsp_chain_inputs
+set_output_delay {*}$scan_reference -max $scan_budget $dsp_chain_outputs
+set_output_delay {*}$scan_reference -min 0.0          $dsp_chain_outputs
 set_input_delay  {*}$ring_reference -max 20.0 $ring_chain_input
 set_input_delay  {*}$ring_reference -min  0.0 $ring_chain_input
 set_output_delay {*}$ring_reference -max 20.0 $ring_chain_output
 set_output_delay {*}$ring_reference -min  0.0 $ring_chain_output
 
-set_input_delay  {*}$scan_reference -max 20.0 [get_ports scan_en]
-set_input_delay  {*}$scan_reference -min  0.0 [get_ports scan_en]
+set_input_delay  {*}$scan_reference -max $scan_budget [get_ports scan_en]
+set_input_delay  {*}$scan_reference -min 0.0          [get_ports scan_en]
 # scan_en settles before the tester starts ring_clk, and sign-off holds it by case analysis, so the ring chain's enable is not timed
 set_false_path -from [get_ports scan_en] -to [get_clocks ring_clk]
 

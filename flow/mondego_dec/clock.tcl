@@ -7,7 +7,7 @@
 global mondego_branches
 
 set block [ord::get_db_block]
-set root  [[$block findInst u_test_mux/u_combine] findITerm X]
+set root  [[$block findInst u_test_mux/u_combine] findITerm Y]
 set port_buffer [[[$block findBTerm bb_clk] getNet] getFirstOutput]
 
 proc dbu {value} {
@@ -166,74 +166,183 @@ proc connect_pin {iterm net} {
 }
 
 # ------------------------------------------------------------------------------
-# SRAM clock pins
+# SRAM leaves
 # ------------------------------------------------------------------------------
 
-# The builder puts each gate's SRAM pins on a tree of their own, which came out
-# a stage early. Each SRAM's pins move to the leaf that clocks most of its own
-# bank's registers, so that those registers are clocked no later than the
-# macro. The emptied macro tree is removed.
+# Each macro gets three leaves on the net above the old leaf that held most of
+# its read-data registers: one for those registers, one for its two clock pins
+# and one for its input registers. Their cells are chosen so that the read data
+# is taken before the macro's clock edge and the inputs change after it, which
+# the macro's Liberty does not time.
+proc input_register {iterm} {
+    while {1} {
+        set source [[$iterm getNet] getFirstOutput]
+        if {$source eq "NULL"} { error "[[$iterm getInst] getName] input without a driver" }
+        set inst [$source getInst]
+        if {![regexp {__(buf|clkbuf|dlygate|inv)} [[$inst getMaster] getName]]} { return $inst }
+        set iterm [$inst findITerm A]
+    }
+}
+
+proc read_registers {net} {
+    set found {}
+    set queue [list $net]
+    set seen  {}
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [$inst isBlock] || [dict exists $seen $inst]} continue
+            dict set seen $inst 1
+            if {[[$inst getMaster] isSequential]} {
+                lappend found $inst
+                continue
+            }
+            set below [driven_net $inst]
+            if {$below ne ""} {
+                lappend queue $below
+            }
+        }
+    }
+    return $found
+}
+
+proc new_leaf {name input loads} {
+    set block  [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] $name]
+    set net    [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    set x 0
+    set y 0
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] found load_x load_y
+        incr x $load_x
+        incr y $load_y
+    }
+    $buffer setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $net
+    foreach iterm $loads {
+        connect_pin $iterm $net
+    }
+    return $buffer
+}
+
+proc pin_name {iterm} {
+    return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+proc span {pins} {
+    set first  1e9
+    set last  -1e9
+    foreach pin $pins {
+        set value [get_property [get_pins $pin] arrival_max_rise]
+        set first [expr {min($first, $value)}]
+        set last  [expr {max($last, $value)}]
+    }
+    return [list $first $last]
+}
+
 set db [ord::get_db]
-foreach branch $mondego_branches {
-    lassign [tree_walk $branch] sinks leaves
-    set macro_roots {}
-    foreach name $sinks {
-        set sink [$block findITerm $name]
-        if {$sink eq "NULL" || ![[$sink getInst] isBlock]} continue
-        set macro [$sink getInst]
-        set bank [string range [$macro getName] 0 [string last / [$macro getName]]]
-        set best ""
-        foreach leaf $leaves {
-            set count 0
-            foreach iterm [$leaf getITerms] {
-                if {[string first $bank [[$iterm getInst] getName]] == 0 && ![[$iterm getInst] isBlock]} {
-                    incr count
-                }
-            }
-            if {$count && ($best eq "" || $count > [lindex $best 0])} {
-                set best [list $count $leaf]
-            }
+set banks {}
+set index 0
+foreach macro [$block getInsts] {
+    if {![$macro isBlock]} continue
+    set inputs {}
+    set reads  {}
+    foreach iterm [$macro getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL" || [string match clk* $pin]} continue
+        if {[$iterm isInputSignal]} {
+            lappend inputs [input_register $iterm]
+        } else {
+            lappend reads {*}[read_registers [$iterm getNet]]
         }
-        if {$best eq ""} continue
-        set net [$sink getNet]
-        connect_pin $sink [lindex $best 1]
-        if {$net eq $branch} continue
-
-        # Climb to the macro tree's top buffer on the branch net
-        set top [[$net getFirstOutput] getInst]
-        while {[[$top findITerm A] getNet] ne $branch} {
-            set top [[[[$top findITerm A] getNet] getFirstOutput] getInst]
-        }
-        lappend macro_roots $top
     }
+    set inputs [lsort -unique $inputs]
+    set reads  [lsort -unique $reads]
 
-    # Empty macro trees: every net below holds only buffers and dummy loads
-    foreach top [lsort -unique $macro_roots] {
-        if {[llength [lindex [tree_walk [driven_net $top]] 0]]} continue
-        set doomed [list $top]
-        set queue [list [driven_net $top]]
-        while {[llength $queue]} {
-            set queue [lassign $queue next]
-            foreach iterm [$next getITerms] {
-                if {![$iterm isInputSignal]} continue
-                lappend doomed [$iterm getInst]
-                set below [driven_net [$iterm getInst]]
-                if {$below ne ""} {
-                    lappend queue $below
-                }
-            }
-        }
-        set nets [lmap inst $doomed {driven_net $inst}]
-        foreach inst $doomed {
-            odb::dbInst_destroy $inst
-        }
-        foreach net [lsort -unique $nets] {
-            if {$net ne "" && [llength [$net getITerms]] == 0} {
-                odb::dbNet_destroy $net
-            }
-        }
-        puts "removed  [llength $doomed] cells of an empty macro tree"
+    set counts {}
+    foreach inst $reads {
+        dict incr counts [[$inst findITerm CLK] getNet]
     }
+    set leaf  [lindex [lsort -integer -decreasing -stride 2 -index 1 $counts] 0]
+    set upper [[[[$leaf getFirstOutput] getInst] findITerm A] getNet]
+
+    set read_pins  [lmap inst $reads {$inst findITerm CLK}]
+    set input_pins [lmap inst $inputs {$inst findITerm CLK}]
+    set macro_pins [list [$macro findITerm clk0] [$macro findITerm clk1]]
+    new_leaf sram_read_clk_$index $upper $read_pins
+    lappend banks [list [lmap pin $read_pins {pin_name $pin}] \
+        [new_leaf sram_macro_clk_$index $upper $macro_pins] [lmap pin $macro_pins {pin_name $pin}] \
+        [new_leaf sram_input_clk_$index $upper $input_pins] [lmap pin $input_pins {pin_name $pin}]]
+    puts [format "sram     %-40s %3d read and %3d input registers below %s" \
+        [$macro getName] [llength $reads] [llength $inputs] [$upper getName]]
+    incr index
+}
+estimate_parasitics -placement
+
+# Buffers left without loads go, from the leaves up. A dummy load of the
+# builder is a clock buffer that drives nothing.
+proc dummy {inst} {
+    return [expr {[regexp {__(clkbuf|clkdlybuf|clkinv)} [[$inst getMaster] getName]] && [driven_net $inst] eq ""}]
+}
+
+set removed 0
+while {1} {
+    set doomed {}
+    foreach inst [$block getInsts] {
+        if {![regexp {__(clkbuf|clkdlybuf|clkinv)} [[$inst getMaster] getName]]} continue
+        set net [driven_net $inst]
+        if {$net eq "" || [llength [$net getBTerms]]} continue
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && ![dummy [$iterm getInst]]} {
+                incr loads
+            }
+        }
+        if {$loads == 0} {
+            lappend doomed $inst
+        }
+    }
+    if {![llength $doomed]} break
+    foreach inst $doomed {
+        set net [driven_net $inst]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                odb::dbInst_destroy [$iterm getInst]
+            }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+    }
+}
+puts "removed  $removed clock buffers without loads"
+
+# ------------------------------------------------------------------------------
+# Gate outputs
+# ------------------------------------------------------------------------------
+
+# The builder puts a buffer of fanout one between each gate and its tree, which
+# only adds delay. Its loads move to the gate.
+foreach inst [$block getInsts] {
+    if {![string match *sdlclkp* [[$inst getMaster] getName]]} continue
+    set gate_net [[$inst findITerm GCLK] getNet]
+    set loads [lmap iterm [$gate_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} continue
+    set buffer [[lindex $loads 0] getInst]
+    if {![string match *clkbuf* [[$buffer getMaster] getName]]} continue
+    set buffer_net [driven_net $buffer]
+    foreach iterm [$buffer_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            connect_pin $iterm $gate_net
+        }
+    }
+    puts "removed  [$buffer getName] after [$inst getName]"
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $buffer_net
 }
 
 # ------------------------------------------------------------------------------
@@ -271,7 +380,7 @@ foreach iterm [$root_net getITerms] {
 global_connect
 estimate_parasitics -placement
 
-set ::root_arrival [get_property [get_pins u_test_mux/u_combine/X] arrival_max_rise]
+set ::root_arrival [get_property [get_pins u_test_mux/u_combine/Y] arrival_max_rise]
 report_branches trunk
 
 # ------------------------------------------------------------------------------
@@ -303,6 +412,41 @@ foreach entry $trunk_drivers {
     puts [format "balance  %-32s %s" [$net getName] [lindex $best 1]]
 }
 report_branches balanced
+
+# ------------------------------------------------------------------------------
+# SRAM leaf cells
+# ------------------------------------------------------------------------------
+
+# The macro leaf must come at least 0.12 ns after the last read-data register
+# and the input leaf as long after the macro leaf, which covers the derates
+# where their clock paths part. Weaker cells would cost the clock's phase.
+set macro_cells {clkbuf_16 clkbuf_8 clkbuf_4}
+set input_cells {clkbuf_16 clkbuf_8}
+foreach bank $banks {
+    lassign $bank read_pins macro_buffer macro_pins input_buffer input_pins
+    set best ""
+    foreach macro_cell $macro_cells {
+        $macro_buffer swapMaster [$db findMaster sky130_fd_sc_hd__$macro_cell]
+        foreach input_cell $input_cells {
+            $input_buffer swapMaster [$db findMaster sky130_fd_sc_hd__$input_cell]
+            lassign [span $read_pins]  read_first  read_last
+            lassign [span $macro_pins] macro_first macro_last
+            lassign [span $input_pins] input_first input_last
+            set order [expr {min($macro_first - $read_last, $input_first - $macro_last)}]
+            set spread [expr {$input_last - $read_first}]
+            set score [expr {$order >= 0.12 ? $spread : 100 - $order}]
+            if {$best eq "" || $score < [lindex $best 0]} {
+                set best [list $score $macro_cell $input_cell $order $spread]
+            }
+        }
+    }
+    lassign $best score macro_cell input_cell order spread
+    $macro_buffer swapMaster [$db findMaster sky130_fd_sc_hd__$macro_cell]
+    $input_buffer swapMaster [$db findMaster sky130_fd_sc_hd__$input_cell]
+    puts [format "sram     %-20s macro %-9s input %-9s order %6.3f ns  spread %6.3f ns" \
+        [$macro_buffer getName] $macro_cell $input_cell $order $spread]
+}
+report_branches sram
 
 # ------------------------------------------------------------------------------
 # bb_clk tap

@@ -26,7 +26,7 @@ set block [ord::get_db_block]
 set sinks    {}
 set inverted {}
 set cells    0
-set queue    [list [list [[$block findInst u_test_mux/u_combine] findITerm X] 0]]
+set queue    [list [list [[$block findInst u_test_mux/u_combine] findITerm Y] 0]]
 while {[llength $queue]} {
     set queue [lassign $queue entry]
     lassign $entry driver parity
@@ -68,7 +68,11 @@ set failures 0
 foreach mode $modes {
     set ::clock_tree_built 1
     read_sdc constraints/mondego_dec_$mode.sdc
-    estimate_parasitics -placement
+    if {[info exists ::env(MONDEGO_SPEF)]} {
+        read_spef $::env(MONDEGO_SPEF)
+    } else {
+        estimate_parasitics -placement
+    }
     set period [get_property [get_clocks dsp_clk] period]
 
     set first {}

@@ -30,7 +30,8 @@ ORFS     = taskset -c $(CPU_SET) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Ma
            DESIGN_CONFIG=$(CURDIR)/$(CONFIG) WORK_HOME=$(CURDIR)/$(BUILD) NUM_CORES=$(NUM_CORES)
 OPENROAD = taskset -c $(CPU_SET) openroad -no_init -threads $(NUM_CORES) -exit
 
-.PHONY: all synth floorplan place cts route final views check-floorplan early check-reset-x check-reset-x-bad check-scan check-scan-bad signoff cases clean-flow FORCE
+.PHONY: all synth floorplan place cts route final views check-floorplan early check-reset-x check-reset-x-bad check-scan check-scan-bad \
+        check-clock check-clock-bad check-sram-order check-sram-order-bad signoff cases clean-flow FORCE
 all: place
 
 # ------------------------------------------------------------------------------
@@ -69,13 +70,13 @@ floorplan_inputs = $(addprefix $(FLOW)/,pins.tcl floorplan.tcl scan.tcl macros.t
 place_inputs     = $(addprefix $(FLOW)/,corner.tcl place.tcl scan.tcl legalize.tcl checks.tcl picture.py) $(MODE_SDC) $(STAMPS)/floorplan.sum
 cts_inputs       = $(addprefix $(FLOW)/,clock.tcl legalize.tcl) $(STAMPS)/place.sum
 route_inputs     = $(addprefix $(FLOW)/,route.tcl antenna.tcl legalize.tcl) $(STAMPS)/cts.sum
-final_inputs     = $(STAMPS)/route.sum
+final_inputs     = $(FLOW)/final.tcl $(STAMPS)/route.sum
 
 synth_section     = Floorplan
 floorplan_section = Placement
 place_section     = Clock tree
 cts_section       = Routing
-route_section     = END
+route_section     = Final
 final_section     = END
 
 synth_result     = $(RESULTS)/1_synth.odb
@@ -142,7 +143,7 @@ $(STAMPS)/route.done: $(STAMPS)/route.sum $(STAMPS)/cts.done
 $(STAMPS)/final.done: $(STAMPS)/final.sum $(STAMPS)/route.done
 	$(ORFS) clean_finish
 	$(ORFS) do-finish
-	$(ORFS) gds
+	$(ORFS) do-gds
 	touch $@
 
 synth:     $(STAMPS)/synth.done
@@ -188,10 +189,10 @@ check-reset-x-bad: $(CHECKS)/reset_x.vvp
 	vvp -n $< +skip_dsp_reset | tee $(CHECKS)/reset_x_bad.log
 	! grep -q "RESET X CHECK PASSED" $(CHECKS)/reset_x_bad.log
 
-# Scan shift through every chain of the placed netlist, entering scan with
+# Scan shift through every chain of the final netlist, entering scan with
 # clk_a stopped and leaving it with scan_clk stopped. The bad variant reads the
 # floorplan's netlist, whose chains are not stitched yet, and must fail.
-SCAN_DATABASE ?= $(RESULTS)/3_place.odb
+SCAN_DATABASE ?= $(RESULTS)/6_final.odb
 
 $(CHECKS)/scan_%.v: FORCE
 	@mkdir -p $(@D)
@@ -202,7 +203,7 @@ $(CHECKS)/scan_%.vvp: $(CHECKS)/scan_%.v tests/scan_shift/scan_shift_tb.v $(CHEC
 	iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#0 -o $@ -s scan_shift_tb tests/scan_shift/scan_shift_tb.v $< \
 	    $(CHECKS)/sram_model.v $(KIT_CELLS)/primitives.v $(KIT_CELLS)/sky130_fd_sc_hd.v
 
-check-scan: $(STAMPS)/place.done
+check-scan: $(STAMPS)/final.done
 	$(MAKE) --no-print-directory $(CHECKS)/scan_good.vvp
 	vvp -n $(CHECKS)/scan_good.vvp | grep -v "WARNING: Writing" | tee $(CHECKS)/scan_good.log
 	grep -q "SCAN SHIFT CHECK PASSED" $(CHECKS)/scan_good.log
@@ -212,9 +213,58 @@ check-scan-bad: $(STAMPS)/place.done
 	vvp -n $(CHECKS)/scan_bad.vvp | grep -v "WARNING: Writing" | tee $(CHECKS)/scan_bad.log
 	! grep -q "SCAN SHIFT CHECK PASSED" $(CHECKS)/scan_bad.log
 
-# Full sign-off: every stage to GDS, the command, and the project's own checks
-signoff: final check-floorplan check-scan check-reset-x
-	signoff run signoff/mondego_dec.toml
+# dsp_clk insertion, skew and shortest phase in each mode at ss, on the final
+# database with its extracted parasitics. The bad variant reads the placed
+# database, whose clock has no tree yet, and must fail.
+CLOCK_ENV = MONDEGO_SRAM_LIB=$(SRAM_LIB) PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd
+
+check-clock: $(STAMPS)/final.done
+	@mkdir -p $(CHECKS)
+	status=0; for mode in wide narrow shift; do \
+	    MONDEGO_MODE=$$mode MONDEGO_DATABASE=$(RESULTS)/6_final.odb MONDEGO_SPEF=$(RESULTS)/6_final.spef $(CLOCK_ENV) \
+	        $(OPENROAD) $(FLOW)/clock_report.tcl > $(CHECKS)/clock_$$mode.log 2>&1 || status=1; \
+	    grep -E "^(Tree|wide|narrow|shift|FAIL|Clock report| +(earliest|latest|phase|bb_clk))" $(CHECKS)/clock_$$mode.log; \
+	done; \
+	exit $$status
+
+check-clock-bad: $(STAMPS)/place.done
+	@mkdir -p $(CHECKS)
+	! MONDEGO_MODE=wide MONDEGO_DATABASE=$(RESULTS)/3_place.odb $(CLOCK_ENV) \
+	    $(OPENROAD) $(FLOW)/clock_report.tcl > $(CHECKS)/clock_bad.log 2>&1
+	grep -E "^FAIL" $(CHECKS)/clock_bad.log
+
+# SRAM clock order at ss and ff on the final database, one corner a session,
+# with the flow's extracted parasitics for both. The bad variant clocks the
+# first macro late through a delay cell and must fail the input order.
+SRAM_ORDER_ENV = MONDEGO_DATABASE=$(RESULTS)/6_final.odb MONDEGO_SPEF=$(RESULTS)/6_final.spef \
+                 MONDEGO_SRAM_LIB=$(SRAM_LIB) PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd
+
+check-sram-order: $(STAMPS)/final.done
+	@mkdir -p $(CHECKS)
+	status=0; for corner in ss ff; do \
+	    MONDEGO_CORNER=$$corner $(SRAM_ORDER_ENV) $(OPENROAD) $(FLOW)/sram_order.tcl > $(CHECKS)/sram_order_$$corner.log 2>&1 || status=1; \
+	    sed -n '/^SRAM clock order at/,$$p' $(CHECKS)/sram_order_$$corner.log; \
+	    grep -q "^SRAM clock order: pass" $(CHECKS)/sram_order_$$corner.log || status=1; \
+	done; \
+	exit $$status
+
+check-sram-order-bad: $(STAMPS)/final.done
+	@mkdir -p $(CHECKS)
+	! MONDEGO_CORNER=ss MONDEGO_SRAM_ORDER_BAD=1 $(SRAM_ORDER_ENV) $(OPENROAD) $(FLOW)/sram_order.tcl > $(CHECKS)/sram_order_bad.log 2>&1
+	grep -E "^(Bad input|FAIL)" $(CHECKS)/sram_order_bad.log
+	grep -q "^FAIL: .* input margin" $(CHECKS)/sram_order_bad.log
+
+# Full sign-off: every stage to GDS, the command, and the project's own checks.
+# Every check runs, and the target fails if any of them does.
+OWN_CHECKS = check-floorplan check-scan check-reset-x check-clock check-sram-order
+
+signoff: final
+	status=0; \
+	signoff run signoff/mondego_dec.toml || status=1; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || { echo "$$check FAILED"; status=1; }; \
+	done; \
+	exit $$status
 
 # Test vectors from the reference model
 cases:

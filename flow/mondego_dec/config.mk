@@ -93,3 +93,9 @@ export SETUP_SLACK_MARGIN     = 0.0
 
 export PRE_GLOBAL_ROUTE_TCL  = $(MONDEGO_FLOW)/route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(MONDEGO_FLOW)/antenna.tcl
+
+# ------------------------------------------------------------------------------
+# Final
+# ------------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL = $(MONDEGO_FLOW)/final.tcl

@@ -209,7 +209,7 @@ proc read_registers {net} {
 
 proc new_leaf {name input loads} {
     set block  [ord::get_db_block]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] ${name}_buffer]
     set net    [odb::dbNet_create $block $name]
     $net setSigType CLOCK
     set x 0
@@ -367,7 +367,7 @@ foreach iterm [$root_net getITerms] {
         lappend trunk_drivers [list $load [driven_net $load]]
         continue
     }
-    set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__clkbuf_16] dsp_clk_trunk_$index]
+    set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__clkbuf_16] dsp_clk_trunk_buffer_$index]
     set net [odb::dbNet_create $block dsp_clk_trunk_$index]
     $net setSigType CLOCK
     $buffer setLocation $x $y

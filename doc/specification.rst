@@ -275,7 +275,9 @@ when plan_select changes, when CONTROL.reload is written with 1 and when
 CONTROL.run rises. A restart clears every datapath register, the sample and
 window counts, the NCO phase and the window sums. It keeps the tuning code.
 The restart copies the selected plan set into both pages, makes page 0 active,
-and holds bb_valid low until output m0.
+and holds bb_valid low until output m0. The copy runs tap by tap and writes
+page 1 one tap behind page 0, so that a copy cut short by a further restart
+leaves page 1 level with page 0 or one tap behind.
 
 After a dsp reset, let r be the first rising edge of dsp_clk at which dsp_rst_n
 is sampled high. Word 0 is the word launched at edge ``r + 2``. The mode
@@ -406,6 +408,19 @@ clocked no earlier than that pin, and the earliest arrival of every macro
 input after the pin's edge must be at least 0.1 ns at ss and at ff. A project
 check reads both after the clock tree.
 
+6.6 Clock tree
+--------------
+
+The dsp_clk tree is rooted at the test mux output at the inner corner. The
+first level holds a trunk buffer for each clock gate (three lanes and the LMS
+engine) and one for the ungated branch, each placed beside the root and sized
+so that the branches' middles line up. Below each gate and below the ungated
+trunk buffer, the tree builder's own H-tree reaches the registers. Each SRAM
+has three leaves of its own on one net of its lane's tree, for its read-data
+registers, its two clock pins and its input registers, in that order of
+arrival (6.5). bb_clk is tapped from the ungated leaf nearest the baseband
+pins.
+
 7 Resets
 ========
 
@@ -468,6 +483,21 @@ the block holds six SRAMs.
 The outline is an L. Its bounding box is 2,300 by 2,250 um, and the notch at
 the lower right, which holds the modulator's analog core, is 1,200 by 1,100 um.
 The L's area is 3.855 mm2. The sizes follow from the cell and macro areas.
+The outline is fixed at RTL freeze as below (um, counterclockwise from the
+origin).
+
+.. table:: Outline
+
+   =================  ==========================================================
+   Item               Value
+   =================  ==========================================================
+   Die polygon        (0, 0) (1100, 0) (1100, 1100) (2300, 1100) (2300, 2250)
+                      (0, 2250)
+   Core polygon       (10.12, 10.88) (1089.28, 10.88) (1089.28, 1112.48)
+                      (2289.42, 1112.48) (2289.42, 2238.56) (10.12, 2238.56)
+   Bounding box       2,300 x 2,250 um, 5,175,000 um2
+   Die area (the L)   3,855,000 um2
+   =================  ==========================================================
 
 .. table:: Area budget
 

@@ -169,11 +169,13 @@ proc connect_pin {iterm net} {
 # SRAM leaves
 # ------------------------------------------------------------------------------
 
-# Each macro gets three leaves on the net above the old leaf that held most of
-# its read-data registers: one for those registers, one for its two clock pins
-# and one for its input registers. Their cells are chosen so that the read data
-# is taken before the macro's clock edge and the inputs change after it, which
-# the macro's Liberty does not time.
+# Each macro gets its own leaves two levels above the old leaf that held most
+# of its read-data registers: two for those registers, split by height, one for
+# its two clock pins and one for its input registers. Their cells are chosen so
+# that the read data is taken before the macro's clock edge and the inputs
+# change after it, which the macro's Liberty does not time. Hanging a level up
+# puts the bank's middle near the other leaves, since the three come one after
+# another.
 proc input_register {iterm} {
     while {1} {
         set source [[$iterm getNet] getFirstOutput]
@@ -269,11 +271,15 @@ foreach macro [$block getInsts] {
     }
     set leaf  [lindex [lsort -integer -decreasing -stride 2 -index 1 $counts] 0]
     set upper [[[[$leaf getFirstOutput] getInst] findITerm A] getNet]
+    set upper [[[[$upper getFirstOutput] getInst] findITerm A] getNet]
 
     set read_pins  [lmap inst $reads {$inst findITerm CLK}]
     set input_pins [lmap inst $inputs {$inst findITerm CLK}]
     set macro_pins [list [$macro findITerm clk0] [$macro findITerm clk1]]
-    new_leaf sram_read_clk_$index $upper $read_pins
+    set ordered [lsort -integer -index 0 [lmap pin $read_pins {list [lindex [$pin getAvgXY] 1] $pin}]]
+    set half [expr {[llength $ordered] / 2}]
+    new_leaf sram_read_clk_$index $upper [lmap entry [lrange $ordered 0 [expr {$half - 1}]] {lindex $entry 1}]
+    new_leaf sram_read_clk_${index}_upper $upper [lmap entry [lrange $ordered $half end] {lindex $entry 1}]
     lappend banks [list [lmap pin $read_pins {pin_name $pin}] \
         [new_leaf sram_macro_clk_$index $upper $macro_pins] [lmap pin $macro_pins {pin_name $pin}] \
         [new_leaf sram_input_clk_$index $upper $input_pins] [lmap pin $input_pins {pin_name $pin}]]
@@ -320,6 +326,46 @@ while {1} {
     }
 }
 puts "removed  $removed clock buffers without loads"
+
+# ------------------------------------------------------------------------------
+# Sink depth
+# ------------------------------------------------------------------------------
+
+# The builder hangs some registers on a net that also drives the next level's
+# buffers, which clocks them a level early. They move to a leaf of their own on
+# that net.
+proc clock_buffer {inst} {
+    return [expr {[regexp {__(clkbuf|clkdlybuf|clkinv|sdlclkp)} [[$inst getMaster] getName]] && [driven_net $inst] ne ""}]
+}
+
+set moved 0
+set index 0
+foreach branch $mondego_branches {
+    set queue [list $branch]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        set buffers {}
+        set sinks   {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [dummy [$iterm getInst]]} continue
+            if {[clock_buffer [$iterm getInst]]} {
+                lappend buffers [$iterm getInst]
+            } else {
+                lappend sinks $iterm
+            }
+        }
+        foreach inst $buffers {
+            lappend queue [driven_net $inst]
+        }
+        if {[llength $buffers] && [llength $sinks]} {
+            new_leaf dsp_clk_depth_$index $net $sinks
+            incr moved [llength $sinks]
+            incr index
+        }
+    }
+}
+puts "depth    $moved sinks moved onto $index leaves of their own"
+estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
 # Gate outputs

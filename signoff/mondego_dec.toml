@@ -52,6 +52,38 @@ stage  = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
 
 # ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["dsp_rst_n", "ring_rst_n"]
+reason = "both resets enter through two-stage synchronizers in their own clock (specification 7)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_rate_mux.clear_a_n", "u_rate_mux.clear_b_n"]
+reason = "the controller clears a deselected side's enable and request flops directly, and releases them only while that side's request is low (specification 6.2)"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_rate_mux.request_a", "u_rate_mux.request_b", "u_registers.dsp_done", "u_registers.dsp_ready",
+          "u_ring.ring_commit", "u_ring.ring_request"]
+reason = "mux requests and the four steps of the ring handshake, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.ring_address", "u_ring.ring_write", "u_ring.ring_write_data"]
+to     = ["u_registers.access_address", "u_registers.access_write", "u_registers.access_data"]
+reason = "held by the ring node from request until done, and taken on the synchronized request (interface 3.2)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_registers.dsp_read_data"]
+to     = ["u_ring.data_line", "u_ring.read_hold"]
+reason = "held by the dsp side from ready until the request drops, and taken on the synchronized ready (interface 3.2)"
+
+# ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
 

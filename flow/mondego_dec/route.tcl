@@ -10,4 +10,9 @@ set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
 set_routing_layers -signal met1-met4 -clock met3-met4
 
+# The antenna diodes come after the repair of this stage and load its nets, so
+# the repair keeps a margin on slew and capacitance
+set ::env(SLEW_MARGIN) 50
+set ::env(CAP_MARGIN)  20
+
 source $::env(MONDEGO_FLOW)/legalize.tcl

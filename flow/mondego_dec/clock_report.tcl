@@ -21,8 +21,8 @@ set block [ord::get_db_block]
 # ------------------------------------------------------------------------------
 
 # The walk passes buffers, inverters and clock gates and stops at register and
-# macro clock pins and at the bb_clk port. The mux flops hang on the source
-# clocks above the test mux, so they never enter it.
+# macro clock pins and at the bb_clk port. Antenna diodes are no sinks. The mux
+# flops hang on the source clocks above the test mux, so they never enter it.
 set sinks    {}
 set inverted {}
 set cells    0
@@ -43,6 +43,7 @@ while {[llength $queue]} {
         set master [$inst getMaster]
         set cell   [$master getName]
         set name   [$inst getName]/[[$iterm getMTerm] getName]
+        if {[regexp {__diode} $cell]} continue
         if {[$master isBlock] || [regexp {__(df|dl|sdf|edf)} $cell] && ![regexp {clkp} $cell]} {
             lappend sinks [list pin $name $parity]
         } elseif {[regexp {__(clkbuf|buf|clkdlybuf|dlygate|dlymetal|clkinv|inv|sdlclkp|dlclkp)} $cell]} {

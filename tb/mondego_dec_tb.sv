@@ -1458,6 +1458,15 @@ module mondego_dec_tb;
     ring_queue.delete();
   endtask
 
+  // A scan shift moves the ring node's registers too, so the beats already in
+  // flight come out undefined
+  task automatic ring_blind_now();
+    ring_blind = 1'b1;
+    for (longint c = ring_cycle - RING_LATENCY; c <= ring_cycle; c++)
+      if (c > 0 && in_status[c % RING_LOG] == BEAT_VALID)
+        in_status[c % RING_LOG] = BEAT_UNCERTAIN;
+  endtask
+
   task automatic ring_reset_release(input int cycles_low);
     repeat (cycles_low)
       @(posedge ring_clk);

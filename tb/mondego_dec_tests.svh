@@ -1063,7 +1063,7 @@
     note($sformatf("TUNE_CODE write in scan mode: accepted %0d", accepted));
 
     step("shift, and a dsp reset that scan mode passes straight through");
-    ring_blind = 1'b1;
+    ring_blind_now();
     scan_en    = 1'b1;
     shift_scan(40);
     dsp_rst_n = 1'b0;
@@ -1092,7 +1092,7 @@
     run_scan    = 1'b1;
     #(pick(50, 300) * 1.0);
     clock_checks = 1'b0;
-    ring_blind   = 1'b1;
+    ring_blind_now();
     scan_mode    = 1'b1;
     repeat (3)
       @(posedge scan_clk);

@@ -15,4 +15,7 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 set ::env(SLEW_MARGIN) 50
 set ::env(CAP_MARGIN)  20
 
+# Antennas are repaired in antenna.tcl
+set ::env(SKIP_ANTENNA_REPAIR) 1
+
 source $::env(MONDEGO_FLOW)/legalize.tcl

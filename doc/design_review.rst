@@ -71,7 +71,7 @@ The findings of the first review are listed in the next table.
      - The SRAM's read data and inputs have no hold arc, so a late read-data clock passes timing and fails.
      - medium
      - Read-data registers are clocked no later than the macro pin, input registers no earlier, and a project check reads the order after the tree.
-     - Clock stage of the flow (open)
+     - ``make check-sram-order`` at ss and ff on the final layout; it fails by up to 0.27 ns in run 06 (open)
    * - R10
      - A lane channel of 160 um started at 61% density.
      - medium
@@ -86,7 +86,7 @@ The findings of the first review are listed in the next table.
      - Shift-mode insertion exceeds 3.5 ns.
      - medium
      - None. The bound applies to the path through both muxes (wide and narrow). Shift insertion is reported.
-     - Clock tree report
+     - ``make check-clock``: 5.47 ns in shift in run 06
    * - R13
      - Port-1 address pins of an SRAM do not all face the lane channel.
      - low
@@ -127,4 +127,4 @@ the plan as first written.
      - The plan's clock order check passes an SRAM input register clocked early, which removes the macro's hold margin.
      - medium
      - Read-data registers no later than the macro pin. Input registers no earlier, with their minimum arrival checked against the pin plus a hold margin at ss and ff.
-     - Clock stage of the flow (open, not built yet)
+     - ``make check-sram-order`` checks all three rules; the input rule fails by up to 0.27 ns in run 06 (open)

@@ -7,7 +7,9 @@ Runs
 ====
 
 Each run that decided something has a record beside this table. Timing is at
-ss_100C_1v60 in wide mode unless the record says otherwise.
+ss_100C_1v60 in wide mode unless the record says otherwise. Runs 05 and 06
+give the worst hold over every mode and corner. ``signoff.csv`` is written by
+``signoff run --record`` and holds the figures of run 06.
 
 .. table:: Runs
 
@@ -20,4 +22,11 @@ ss_100C_1v60 in wide mode unless the record says otherwise.
                                                                           (core L)
    03   clock tree (misses  +2.184     0         +0.232  -         -      3,755,477
         3.5 ns / 0.6 ns)                                                  (core L)
+   04   clock tree trials   +1.929     0         +0.171  -         -      3,755,477
+        (trial D, placement                                               (core L)
+        parasitics)
+   05   routed, whole       +1.331     0         -0.009  0         0      3,755,477
+        sign-off (tree D)                        (tt)                     (core L)
+   06   routed, whole       +2.364     0         -0.043  0         0      3,755,477
+        sign-off (tree E4)                       (tt)                     (core L)
    ===  ==================  =========  ========  ======  ========  =====  ===========

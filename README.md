@@ -12,21 +12,38 @@ coefficient banks. The block is one flat level in sky130hd with six
 wide (clk_a, 75 MHz, decimation 16), narrow (clk_b, 60 MHz, decimation 32) and
 scan shift modes.
 
-![Placed design](runs/placed.png)
+![Final layout](runs/final.png)
 
-The picture is the placed design of run 02 (top band with the three lane
-columns, the left leg below it, the notch empty).
+The picture is the routed layout of run 06 (three lane columns with their
+SRAM pairs in the top band, the left leg below them, the notch empty).
 
-**Status: not signed off.** The RTL, its testbench and the placed design exist.
-The first clock tree misses its insertion and skew bounds (run 03), and
-routing, GDS and the full sign-off run are still to come, so every layout and
-timing check of `signoff` is open (see `signoff/pending`).
+**Status: not signed off.** A routed and streamed layout exists and the whole
+`signoff run` has been run on it (run 06). What fails is listed by class in
+`signoff/pending` and in the run record. The dsp_clk tree misses its
+insertion, skew and phase bounds and the SRAM clock order check, and the
+sign-off clock checks fail with it.
+
+## RTL freeze
+
+The RTL is frozen at commit f423707 ("Clock muxes as NAND pairs"), the last
+change to `rtl/`. After freeze an RTL change needs a reason from a report, a
+review or a failing test. The hand-off at freeze is the constraints of all
+modes (`constraints/mondego_dec_wide.sdc`, `_narrow.sdc`, `_shift.sdc`) and
+the fixed outline below, which the specification (section 9.2) and the
+integration notes also state.
+
+| Item | Value (um) |
+|---|---|
+| Die polygon | (0 0) (1100 0) (1100 1100) (2300 1100) (2300 2250) (0 2250) |
+| Core polygon | (10.12 10.88) (1089.28 10.88) (1089.28 1112.48) (2289.42 1112.48) (2289.42 2238.56) (10.12 2238.56) |
+| Bounding box | 2,300 x 2,250, area 5,175,000 um2 |
+| Area of the L | 3,855,000 um2 |
 
 ## Targets and results
 
-The figures below are from the commit that carries this file. Bench figures
-come from `signoff run signoff/mondego_dec.toml --only lock,design,bench`,
-placement figures from run 02 (`runs/02_placement.rst`).
+Bench figures come from `signoff run`, layout figures from run 06
+(`runs/06_signoff.rst`) unless the source says otherwise. Timing is at the
+slow corner unless stated.
 
 | Target | Bound | Measured | Source |
 |---|---|---|---|
@@ -34,17 +51,19 @@ placement figures from run 02 (`runs/02_placement.rst`).
 | Output interval, narrow | at most 32, every interval exactly 32 | 32 | bench, test=narrow |
 | Tuning loop, window end to mod_tune | at most 7 cycles | 4 | bench, test=wide |
 | Rate switch recovery | at most 4,096 cycles | 1,646 | bench, test=switch |
-| Shortest dsp_clk phase (bb_clk) | at least 6.0 ns | 6.666 ns (RTL, zero delay) | bench, test=switch |
+| Shortest dsp_clk phase (bb_clk, RTL) | at least 6.0 ns | 6.666 ns | bench, test=switch |
 | Line and branch coverage | at least 90% | 99.6% and 99.1% | signoff coverage |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 15 of 20 | signoff mutants |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 16 of 20 | signoff mutants |
 | Cells | about 37,000 | 35,782 at area mapping, 78,275 in the flow's synthesis | runs 01, 02 |
-| Setup WNS at placement, ss, wide | within 5% of 13.333 ns | +0.90 ns | run 02 |
-| Setup WNS at placement, ss, narrow | within 5% of 16.667 ns | +2.46 ns | run 02 |
-| Setup WNS at placement, ss, shift | within 5% of 40 ns | +4.94 ns | run 02 |
-| Setup and hold after routing, all modes | no negative slack | not run | |
-| dsp_clk insertion and skew, ss | 3.5 ns, 0.6 ns | 4.97 ns, 0.82 ns (missed) | run 03 |
-| IR drop | 3% per rail | not run | |
-| DRC and LVS | clean | not run | |
+| Setup, every mode and corner | no negative slack | +2.364 ns worst (wide, ss) | run 06 |
+| Hold, every mode and corner | no negative slack | -0.043 ns at tt, 5 endpoints (missed) | run 06 |
+| dsp_clk insertion, wide and narrow | at most 3.5 ns | 4.31 ns (missed) | make check-clock, run 06 |
+| dsp_clk skew, every mode | at most 0.6 ns | 0.815 ns (missed) | make check-clock, run 06 |
+| Shortest phase at the sinks | at least 6.0 ns | 6.061 ns | make check-clock, run 06 |
+| SRAM clock order (specification 6.5) | every margin at least 0 | -0.269 ns input, -0.045 ns read (missed) | make check-sram-order, run 06 |
+| IR drop per rail | at most 3% | 0.056% on each rail | signoff ir, run 06 |
+| Power, wide workload | reported | 100.5 mW | signoff power, run 06 |
+| DRC and LVS | clean | clean (SRAMs as the kit's black boxes) | signoff drc, lvs, run 06 |
 
 ## Tools
 
@@ -59,9 +78,10 @@ sky130A PDK in `$PDK_ROOT`.
 
 It runs `signoff run signoff/mondego_dec.toml --only lock,design,bench,coverage,mutants`,
 the four-state reset simulation (`make check-reset-x`), the flow through
-global placement (`make place`), `signoff run --early` on the
-placed database (`make early`) and the floorplan and scan check
-(`make check-floorplan`), and ends with a count of passed and failed steps.
+placement (`make place`), `signoff run --early` on the placed database
+(`make early`) and the floorplan check (`make check-floorplan`), and ends
+with a count of passed and failed steps. The routed layout takes about an
+hour and a half and is built by `make signoff`, not in CI.
 
 ## Layout of the repository
 
@@ -70,9 +90,10 @@ placed database (`make early`) and the floorplan and scan check
 | `rtl/` | the Verilog, one module per file, top `mondego_dec` |
 | `tb/` | the self-checking testbench (nine runs) |
 | `model/` | the bit-accurate reference model and the vector generator |
-| `tests/cases/` | vectors written by the model (`make -C model cases`) |
+| `tests/` | vectors written by the model, the reset and scan shift benches |
 | `constraints/` | SDC by mode (wide, narrow, shift) and for the flow |
-| `flow/mondego_dec/` | flow settings and stage scripts (floorplan, pins, macros, grid, scan, clock, route, ECO) |
+| `flow/mondego_dec/` | flow settings and stage scripts, the clock report and the SRAM clock order check |
+| `scripts/` | floorplan check, sine table generator, area synthesis |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of runs and a record of each run that decided something |
@@ -81,25 +102,48 @@ placed database (`make early`) and the floorplan and scan check
 
 | Target | Result |
 |---|---|
-| `make synth` | hierarchical synthesis |
+| `make synth` | synthesis |
 | `make floorplan` | L outline, pins, SRAMs, taps, grid, scan cells |
-| `make place` | global and detailed placement |
+| `make place` | global and detailed placement, the flow's checks |
+| `make cts` | the dsp_clk tree (`flow/mondego_dec/clock.tcl`) and repair |
+| `make route` | global routing, antenna repair, detailed routing |
+| `make final` | fill, final report and extraction, GDS |
+| `make signoff` | everything above, `signoff run` and the project's own checks |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | floorplan and scan targets on the placed design |
+| `make check-reset-x` | four-state reset simulation (bad variant: `check-reset-x-bad`) |
+| `make check-scan` | scan shift simulation on the final netlist (`check-scan-bad`) |
+| `make check-clock` | insertion, skew and phase in each mode (`check-clock-bad`) |
+| `make check-sram-order` | SRAM clock order at ss and ff (`check-sram-order-bad`) |
 | `make -C model cases check` | test vectors and the model's own check |
 
 Each stage saves its database under `build/flow` and reruns only when the
-content of its inputs changes. `make cts` builds the tree of run 03, and
-`make route final` exist as targets but have not been run.
+content of its inputs changes.
 
-The block is flat, so the project's flat-timing check across a hierarchy does
-not apply. The project's own checks still to be written with the clock stage
-are the insertion, skew and phase report and the SRAM clock order check. The
-four-state reset simulation
-(`make check-reset-x`, Icarus, RTL with the kit's cell models) runs in CI, and
-`make check-reset-x-bad`, which leaves out the dsp reset, shows it failing.
-The scan shift simulation (`make check-scan`, Icarus on the placed netlist,
-1.9 min) shifts a pattern through all nine chains (eight of 493 to 494 flops
-and one of 503), entering scan with clk_a stopped and leaving it with
-scan_clk stopped. `make check-scan-bad` runs it on the floorplan's netlist,
-whose chains are not stitched, and fails as it must.
+## Own checks
+
+`signoff` makes the sign-off checks. The project's own scripts cover what it
+does not measure, and each has a bad variant that was seen to fail.
+
+- Four-state reset simulation (Icarus, RTL with the kit's cell models): no
+  control output is unknown after reset. The bad variant leaves out the dsp
+  reset.
+- Scan shift simulation (Icarus, final netlist): a pattern through all nine
+  chains, entering scan with clk_a stopped and leaving it with scan_clk
+  stopped. The bad variant reads the floorplan's unstitched netlist.
+- Clock report (`flow/mondego_dec/clock_report.tcl`): dsp_clk insertion from
+  the clk_a or clk_b pin through both muxes, skew over every sink below the
+  test mux (SRAM clock pins and bb_clk included, the mux flops excluded since
+  they sit on the source clocks above it), and the shortest high and low phase
+  from rise and fall arrivals, one mode a session at ss on the extracted
+  layout. The bad variant reads the placed database, which has no tree.
+- SRAM clock order (`flow/mondego_dec/sram_order.tcl`): read-data registers no
+  later than the macro's clock pin, input registers no earlier, and every
+  macro input at least 0.1 ns after the pin's edge, at ss and ff, with the
+  flow's extracted parasitics for both corners. The bad variant delays one
+  macro's clock.
+- Floorplan check (`scripts/check_floorplan.tcl`, placed database): outline,
+  utilization over the L (not the bounding box), notch, pins, SRAM places.
+
+The block is flat, so the flat-timing check across a hierarchy does not
+apply.

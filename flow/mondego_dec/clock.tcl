@@ -103,6 +103,7 @@ set ::root_arrival [get_property [get_pins u_test_mux/u_combine/Y] arrival_max_r
 report_branches $mondego_tree built
 balance_branches $mondego_tree
 report_branches $mondego_tree balanced
+order_inputs
 
 # ------------------------------------------------------------------------------
 # bb_clk tap

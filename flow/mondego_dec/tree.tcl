@@ -6,15 +6,17 @@
 set ::tree_leaf_size   20
 set ::tree_leaf_span   300.0
 set ::tree_mid_size    5
-set ::tree_mid_span    700.0
-set ::tree_top_size    4
+set ::tree_mid_span    450.0
+set ::tree_top_size    3
 set ::tree_free_size   700
 set ::tree_read_size   16
 set ::tree_input_size  23
 set ::tree_input_cell  sky130_fd_sc_hd__clkbuf_16
 set ::tree_cell        sky130_fd_sc_hd__clkbuf_16
 set ::tree_read_cell   sky130_fd_sc_hd__clkbuf_16
-set ::tree_top_span    900.0
+set ::tree_top_span    450.0
+set ::tree_input_span  150.0
+set ::tree_input_lead  0.25
 
 proc new_buffer {name cell x y} {
     set block [ord::get_db_block]
@@ -267,8 +269,8 @@ proc build_branch {name head_input head sinks banks} {
         set outside [expr {abs($pin_y - [$box yMin]) < abs($pin_y - [$box yMax]) ? -1 : 1}]
         set edge_y [expr {$outside < 0 ? [$box yMin] - [dbu 4] : [$box yMax] + [dbu 4]}]
 
-        # Macro pin alone on a light leaf, input registers on heavier leaves
-        # beside it, so that they are clocked after the pin
+        # Macro pin on a leaf at the pin, input registers on leaves by macro
+        # edge below it, so that they are clocked a stage after the pin
         set macro_leaf [new_buffer ${name}_macro_${index}_buffer $::tree_cell $pin_x $edge_y]
         set macro_net  [new_net ${name}_macro_$index]
         [$macro_leaf findITerm X] connect $macro_net
@@ -278,18 +280,18 @@ proc build_branch {name head_input head sinks banks} {
 
         set inputs [lmap inst [dict get $bank inputs] {list {*}[lrange [pin_point [clock_iterm $inst]] 0 1] $inst}]
         set input_index 0
-        foreach group [split_points $inputs $::tree_input_size [dbu 100000]] {
+        foreach group [split_points $inputs $::tree_input_size [dbu $::tree_input_span]] {
             lassign [middle $group] x y
             set leaf [new_buffer ${name}_input_${index}_${input_index}_buffer $::tree_input_cell $x $y]
             set net  [new_net ${name}_input_${index}_$input_index]
             [$leaf findITerm X] connect $net
             foreach point $group { connect_pin [clock_iterm [lindex $point 2]] $net }
             lappend leaves $net
-            lappend bank_loads [inst_point $leaf]
+            connect_pin [$leaf findITerm A] $macro_net
             incr input_index
         }
 
-        # The bank's leaves on a mid of their own
+        # The macro leaf on a mid of its own
         lassign [middle $bank_loads] x y
         set bank_mid [new_buffer ${name}_bank_${index}_buffer $::tree_cell $x $y]
         set bank_net [new_net ${name}_bank_$index]
@@ -629,3 +631,53 @@ proc balance_leaves {tree} {
     }
 }
 
+
+# ------------------------------------------------------------------------------
+# SRAM input order
+# ------------------------------------------------------------------------------
+
+# Input leaves split by macro edge carry few registers and come early. Each
+# takes the strongest cell that clocks its earliest register at least
+# tree_input_lead after the macro pin at ss (0.1 ns at ff then), within the
+# slew of 0.24 ns at ss.
+proc sink_earliest {net} {
+    set earliest 1e9
+    set slew 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set value [get_property $pin arrival_max_rise]
+        if {$value eq "-INF" || $value eq "INF"} continue
+        set earliest [expr {min($earliest, $value)}]
+        set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
+    }
+    return [list $earliest $slew]
+}
+
+proc order_inputs {} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        if {![regexp {^(.+)_macro_(\d+)_buffer$} [$inst getName]]} continue
+        regexp {^(.+)_macro_(\d+)_buffer$} [$inst getName] -> branch index
+        set macro_net [driven_net $inst]
+        set pin_arrival [lindex [sink_latest $macro_net] 0]
+        foreach leaf [$block getInsts] {
+            if {![regexp "^${branch}_input_${index}_\\d+_buffer\$" [$leaf getName]]} continue
+            set net [driven_net $leaf]
+            set chosen ""
+            foreach cell {clkbuf_16 clkbuf_8 clkbuf_4 clkbuf_2} {
+                $leaf swapMaster [$db findMaster sky130_fd_sc_hd__$cell]
+                lassign [sink_earliest $net] earliest slew
+                if {$slew > 0.24} break
+                set chosen $cell
+                if {$earliest >= $pin_arrival + $::tree_input_lead} break
+            }
+            if {$chosen eq ""} { set chosen clkbuf_16 }
+            $leaf swapMaster [$db findMaster sky130_fd_sc_hd__$chosen]
+            lassign [sink_earliest $net] earliest slew
+            puts [format "order    %-32s %-10s %6.3f ns after the pin, slew %5.3f" [$leaf getName] $chosen \
+                [expr {$earliest - $pin_arrival}] $slew]
+        }
+    }
+}

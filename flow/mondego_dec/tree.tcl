@@ -281,7 +281,11 @@ proc build_branch {name head_input head sinks banks} {
         set inputs [lmap inst [dict get $bank inputs] {list {*}[lrange [pin_point [clock_iterm $inst]] 0 1] $inst}]
         set input_index 0
         foreach group [split_points $inputs $::tree_input_size [dbu $::tree_input_span]] {
+            # Halfway between the macro leaf and the group, so that the long
+            # hop is shared by the two nets
             lassign [middle $group] x y
+            set x [expr {($x + $pin_x) / 2}]
+            set y [expr {($y + $edge_y) / 2}]
             set leaf [new_buffer ${name}_input_${index}_${input_index}_buffer $::tree_input_cell $x $y]
             set net  [new_net ${name}_input_${index}_$input_index]
             [$leaf findITerm X] connect $net

@@ -8,7 +8,11 @@ set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
-set_routing_layers -signal met1-met4 -clock met3-met4
+# Clock nets may use every routing layer. Held to met3 and met4, a mid net of
+# lane 2 in the 120 um channel between the lane 1 and lane 2 macros was routed
+# round the channel at 0.5 pF; with met1 to met4 open the worst dsp_clk sink
+# came 0.17 ns earlier on global-route parasitics (run 09 trials).
+set_routing_layers -signal met1-met4 -clock met1-met4
 
 # Trunk wires at twice the width and spacing, for their resistance and
 # coupling over up to 1.4 mm

@@ -109,15 +109,31 @@ proc inst_point {inst} {
 # Clusters
 # ------------------------------------------------------------------------------
 
+# A group whose box overlaps a macro has members on two sides of it, and its
+# net would be routed round the macro
+proc straddles {x0 y0 x1 y1} {
+    if {![info exists ::tree_keepouts]} { set ::tree_keepouts [keepouts] }
+    foreach box $::tree_keepouts {
+        lassign $box kx0 ky0 kx1 ky1
+        if {$x0 < $kx1 && $kx0 < $x1 && $y0 < $ky1 && $ky0 < $y1} { return 1 }
+    }
+    return 0
+}
+
 # Points {x y item} split at the median of the longer side until each group
 # holds at most size points within a half perimeter of span (dbu)
-proc split_points {points size span} {
+proc split_points {points size span {avoid 1}} {
     if {![llength $points]} { return {} }
     set xs [lmap point $points {lindex $point 0}]
     set ys [lmap point $points {lindex $point 1}]
-    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $points] <= 1 || ([llength $points] <= $size && $width + $height <= $span)} {
+    set x0 [tcl::mathfunc::min {*}$xs]
+    set y0 [tcl::mathfunc::min {*}$ys]
+    set x1 [tcl::mathfunc::max {*}$xs]
+    set y1 [tcl::mathfunc::max {*}$ys]
+    set width  [expr {$x1 - $x0}]
+    set height [expr {$y1 - $y0}]
+    if {[llength $points] <= 1 || ([llength $points] <= $size && $width + $height <= $span && \
+            !($avoid && [straddles $x0 $y0 $x1 $y1]))} {
         return [list $points]
     }
     set axis [expr {$width >= $height ? 0 : 1}]
@@ -125,8 +141,8 @@ proc split_points {points size span} {
     set groups [expr {int(ceil([llength $points] / double($size)))}]
     set half [expr {$groups > 1 ? $size * ($groups / 2) : [llength $points] / 2}]
     if {$half >= [llength $points]} { set half [expr {[llength $points] / 2}] }
-    return [concat [split_points [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
-                   [split_points [lrange $sorted $half end] $size $span]]
+    return [concat [split_points [lrange $sorted 0 [expr {$half - 1}]] $size $span $avoid] \
+                   [split_points [lrange $sorted $half end] $size $span $avoid]]
 }
 
 # One buffer for each group of loads, at the group's middle, driving them on a
@@ -358,11 +374,17 @@ proc build_branch {name head_input head sinks banks} {
         foreach inst $tops { connect_pin [$inst findITerm A] $head_net }
         connect_pin [$head findITerm A] $head_input
     } else {
+        # The clock gate drives one head buffer beside it, which drives the
+        # tops, so that the gate's own output stays fast
         lassign $where x y
-        lassign [legal_point $x [expr {$y + [dbu 5.44]}]] x y
+        set buffer [new_buffer ${name}_head_buffer $::tree_cell $x [expr {$y + [dbu 5.44]}]]
+        set buffer_net [new_net ${name}_head]
+        [$buffer findITerm X] connect $buffer_net
+        foreach inst $tops { connect_pin [$inst findITerm A] $buffer_net }
+        lassign [legal_point $x [expr {$y + [dbu 8.16]}]] x y
         $head setLocation $x $y
         $head setPlacementStatus PLACED
-        foreach inst $tops { connect_pin [$inst findITerm A] [[$head findITerm GCLK] getNet] }
+        connect_pin [$buffer findITerm A] [[$head findITerm GCLK] getNet]
         connect_pin [input_pin $head] $head_input
     }
     return [dict create name $name head $head leaves $leaves sinks [llength $sinks] banks [llength $banks]]
@@ -423,7 +445,7 @@ proc build_dsp_tree {root} {
 
     # Ungated sinks in groups by location
     set free_leaves {}
-    set groups [split_points [lmap iterm $free {pin_point $iterm}] $::tree_free_size [dbu 100000]]
+    set groups [split_points [lmap iterm $free {pin_point $iterm}] $::tree_free_size [dbu 100000] 0]
     set group_index 0
     foreach group $groups {
         set trunk [new_buffer dsp_clk_trunk_${index}_buffer $::tree_cell [expr {$root_x - [dbu 10] * $index}] [expr {$root_y + [dbu 2.72]}]]

@@ -215,14 +215,74 @@ foreach inst [$block getInsts] {
 }
 puts "eco      $touched nets opened for routing"
 global_route -end_incremental
-set_routing_layers -signal met1-met4 -clock met3-met4
+set_routing_layers -signal met1-met4 -clock met1-met4
 detailed_route -droute_end_iter 64 -verbose 1
 
 # ------------------------------------------------------------------------------
 # Antennas, fill and supplies
 # ------------------------------------------------------------------------------
 
-check_antennas
+# A delay cell or port buffer at the end of a long net takes that net's
+# antenna on its small gate (run 08's round left 12 nets). Each gate pin that
+# breaks a rule gets a diode beside it, its net is routed again, and the check
+# repeats, at most three times. repair_antennas judged every net on its
+# global route here and put in 275 diodes for those 12 nets.
+proc antenna_pins {file} {
+    set pins {}
+    set net ""
+    set pin ""
+    set stream [open $file]
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^Net: (.+)$} $line -> net]} { set pin ""; continue }
+        if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} continue
+        if {[string match *VIOLATED* $line] && $pin ne ""} { dict set pins $pin $net }
+    }
+    close $stream
+    return $pins
+}
+
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set diodes 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+    set report $::env(MONDEGO_OUTPUT).antenna_$pass.rpt
+    check_antennas -report_file $report
+    set pins [antenna_pins $report]
+    puts "antenna  pass $pass: [dict size $pins] gate pins over a rule"
+    if {![dict size $pins]} break
+    global_route -start_incremental
+    set nets {}
+    set fresh {}
+    foreach pin [dict keys $pins] {
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL"} { fail "antenna pin $pin not found" }
+        set net [$iterm getNet]
+        lassign [[$iterm getInst] getLocation] x y
+        set diode [odb::dbInst_create $block $diode_master eco_diode_[incr diodes]]
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        [$diode findITerm DIODE] connect $net
+        dict set fresh [$diode getName] 1
+        lappend nets $net
+    }
+    global_connect
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $fresh [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held { $inst setPlacementStatus PLACED }
+    foreach net [lsort -unique $nets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    detailed_route -droute_end_iter 64 -verbose 1
+}
+puts "antenna  $diodes diodes inserted"
+if {[check_antennas]} { puts "antenna  violations left after three passes" }
 filler_placement {sky130_fd_sc_hd__fill_*}
 global_connect
 check_placement -verbose

@@ -430,7 +430,7 @@ derate.
    Test mux             nand2_4, nand2_8    seven trunk buffers          0.32 ns
    Trunk                clkbuf_16           up to 1.4 mm of wire         0.55 ns
    Clock gate           sdlclkp_4           two to six top buffers       0.55 ns
-   Top                  clkbuf_16           four mid buffers             0.50 ns
+   Top                  clkbuf_16           three mid buffers            0.50 ns
    Mid                  clkbuf_16           five leaf buffers            0.42 ns
    Leaf                 clkbuf_16           up to 20 registers           0.35 ns
    Sum                                                                   3.31 ns
@@ -444,25 +444,36 @@ mids from one point and the clock gate cannot drive more than a few loads.
 
 Each branch is one clock gate (three lanes, the LMS engine) or one group of
 ungated registers of at most 700, split by location. The trunk buffers sit
-beside the root. A branch's head (its clock gate, or a clkbuf_16 for an
-ungated group) and its top buffers stand at the middle of its mids, each top
-over at most four mids within 900 um. Mids stand at the middle of at most
-five leaves within 700 um, and leaves at the middle of at most 20 registers
-within a half perimeter of 300 um. A clkbuf_16 gives 150 ps at tt with about
+beside the root. A branch's head (its clock gate followed by a clkbuf_16
+head buffer, or a clkbuf_16 alone for an ungated group) and its top buffers
+stand at the middle of its mids, each top
+over at most three mids within 450 um. Mids stand at the middle of at most
+five leaves within 450 um, and leaves at the middle of at most 20 registers
+within a half perimeter of 300 um. A group whose box overlaps a macro is
+split further, so that no clock net has to be routed round a macro. Clock
+nets may use met1 to met4: held to met3 and met4 they were detoured out of
+the 120 um channels between the lane macros. A clkbuf_16 gives 150 ps at tt with about
 130 fF. A leaf of 20 registers (36 fF of pins) and up to 300 um of wire
 (65 fF at the script's 0.215 fF/um) stays near 100 fF, which leaves margin
 for routing. The trunk wires and the scan_clk wire are routed at twice the
 width and spacing on met3 and met4.
 
 Each SRAM port (clk0 with its port-0 registers, clk1 with its port-1
-registers, on opposite edges) has its own group. The input registers and the
-read-data registers are packed beside their pins before global placement. A
-bank mid drives a leaf that carries the clock pin alone and one or two leaves
-of at most 23 input registers each. The read-data registers hang straight on
-mid buffers of their own, 16 each. The read data are therefore clocked one
-leaf stage ahead of the pin (0.2 to 0.3 ns at ss), and the input registers,
-on heavier leaves than the pin's, after it. The order of section 6.5 follows
-from the structure, not from tuning.
+registers) has its own group. The input registers and the read-data
+registers are packed beside their pins before global placement. The port-1
+input pins lie on three edges of the macro (addr1[0] on the top, addr1[1:3]
+and csb1 on the right, addr1[4:7] on the bottom), so one leaf over all of
+them carried 0.49 pF in run 08. A bank mid drives a macro leaf at the clock
+pin. The macro leaf drives the pin and the input leaves, each over the input
+registers within 150 um (at most 23), so that the input registers are
+clocked one stage after the pin; each input leaf takes the strongest clock
+buffer that keeps its earliest register 0.25 ns or more after the pin at ss
+on placement parasitics. The read-data registers hang straight on mid
+buffers of their own, 16 each, and are clocked one stage ahead of the pin.
+The order of section 6.5 follows from the structure: read data a stage
+ahead of the pin, input registers a stage after it. The cost is hold on the
+paths from the read-data registers into the input registers (the delay
+lines), two stages apart, which the clock stage and the ECO round repair.
 
 The branches are balanced in two steps. A branch whose middle comes more
 than 0.3 ns ahead of the latest branch's middle gets that many clkbuf_16 in

@@ -429,11 +429,12 @@ derate.
    Rate mux             nand2_4, nand2_4    test mux gate                0.27 ns
    Test mux             nand2_4, nand2_8    seven trunk buffers          0.32 ns
    Trunk                clkbuf_16           up to 1.4 mm of wire         0.55 ns
-   Clock gate           sdlclkp_4           two to six top buffers       0.55 ns
-   Top                  clkbuf_16           three mid buffers            0.50 ns
+   Clock gate           sdlclkp_4           the head buffer              0.45 ns
+   Head buffer          clkbuf_16           up to ten top buffers        0.35 ns
+   Top                  clkbuf_16           three mid buffers            0.40 ns
    Mid                  clkbuf_16           five leaf buffers            0.42 ns
    Leaf                 clkbuf_16           up to 20 registers           0.35 ns
-   Sum                                                                   3.31 ns
+   Sum                                                                   3.46 ns
    ===================  ==================  ===========================  =========
 
 The sum lies under the 3.5 ns bound, but a stage's delay grows with the

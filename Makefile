@@ -36,7 +36,7 @@ ORFS     = taskset -c $(CPU_SET) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Ma
 OPENROAD = taskset -c $(CPU_SET) openroad -no_init -threads $(NUM_CORES) -exit
 
 .PHONY: all synth floorplan place cts route final eco sram-views views views-bad check-floorplan early check-reset-x check-reset-x-bad \
-        check-scan check-scan-bad check-clock check-clock-bad check-sram-order check-sram-order-bad check-gates check-gates-bad \
+        check-scan check-scan-bad check-clock check-clock-bad judge-tree check-sram-order check-sram-order-bad check-gates check-gates-bad \
         sdf switch-sdf switch-sdf-bad signoff cases pictures cell-counts cell-counts-bad clean-flow FORCE
 all: place
 
@@ -370,6 +370,16 @@ check-clock: $(FINAL_DONE) $(HANDOFF)/spef/mondego_dec_ss.spef
 	    grep -E "^(Tree|wide|narrow|shift|FAIL|Clock report| +(earliest|latest|phase|bb_clk))" $(CHECKS)/clock_$$mode.log; \
 	done; \
 	exit $$status
+
+# The clock stage's tree on global-route parasitics, with the routing stage's
+# layers and rules, to judge a tree before routing (about five minutes). It
+# reports; the bounds are judged by check-clock on the routed database.
+judge-tree: $(STAMPS)/cts.done
+	@mkdir -p $(CHECKS)
+	MONDEGO_MODE=wide MONDEGO_DATABASE=$(RESULTS)/4_cts.odb MONDEGO_GLOBAL_ROUTE=1 MONDEGO_FLOW=$(FLOW) $(CLOCK_ENV) \
+	    $(OPENROAD) $(FLOW)/clock_report.tcl > $(CHECKS)/clock_judge.log 2>&1 || true
+	grep -E "^(Tree|wide|spread|slew|FAIL| +[0-9.]+ ns at| +(earliest|latest|phase))" $(CHECKS)/clock_judge.log
+	grep -q "^Clock report:" $(CHECKS)/clock_judge.log
 
 check-clock-bad: $(STAMPS)/place.done
 	@mkdir -p $(CHECKS)

@@ -37,4 +37,8 @@ unit pictures ``06_placed_units.png`` and ``06_final_units.png``.
    08   routed, whole       +0.985     0         -0.534  0         0      3,755,477
         sign-off (tree H4,                       (ss)                     (core L)
         before the ECO)
+   09   clock tree trials   not timed  -         -       -         -      3,755,477
+        (global-route                                                     (core L)
+        parasitics), ECO
+        round on run 08
    ===  ==================  =========  ========  ======  ========  =====  ===========

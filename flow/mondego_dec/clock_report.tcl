@@ -71,6 +71,12 @@ foreach mode $modes {
     read_sdc constraints/mondego_dec_$mode.sdc
     if {[info exists ::env(MONDEGO_SPEF)]} {
         read_spef $::env(MONDEGO_SPEF)
+    } elseif {[info exists ::env(MONDEGO_GLOBAL_ROUTE)]} {
+        # A tree judged on the clock stage's database with global-route
+        # parasitics, under the routing stage's layer settings and rules
+        source $::env(MONDEGO_FLOW)/route.tcl
+        global_route
+        estimate_parasitics -global_routing
     } else {
         estimate_parasitics -placement
     }
@@ -100,6 +106,40 @@ foreach mode $modes {
         if {$last eq ""  || $rise > [lindex $last 0]}  { set last  [list $rise $name] }
         if {$phase eq "" || $short < [lindex $phase 0]} { set phase [list $short $name] }
     }
+    # Spread of the register and macro sinks, and the clock pins whose slew
+    # at ss passes 0.24 ns (about 150 ps at tt)
+    set values {}
+    foreach sink $sinks {
+        lassign $sink kind name parity
+        if {$kind eq "port" || $parity} continue
+        lappend values [get_property [get_pins $name] arrival_max_rise]
+    }
+    set values [lsort -real $values]
+    set count  [llength $values]
+    if {!$count} {
+        puts "FAIL: $mode has no register sink below the test mux"
+        exit 1
+    }
+    set mean   [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / $count}]
+    set beyond 0
+    foreach value $values { if {abs($value - $mean) > 0.5} { incr beyond } }
+    puts [format "spread  mean %.3f ns, 1%% %.3f, 50%% %.3f, 99%% %.3f; %d of %d sinks beyond 0.5 ns of the mean" \
+        $mean [lindex $values [expr {$count / 100}]] [lindex $values [expr {$count / 2}]] \
+        [lindex $values [expr {$count * 99 / 100}]] $beyond $count]
+    set slow {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [regexp {__diode} [[[$iterm getInst] getMaster] getName]]} continue
+            set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max_rise]
+            if {$slew ne "INF" && $slew > 0.24} { lappend slow [list $slew [[$iterm getInst] getName] [$net getName]] }
+        }
+    }
+    puts [format "slew    %d clock pins over 0.24 ns at ss" [llength $slow]]
+    foreach item [lrange [lsort -real -decreasing -index 0 $slow] 0 4] {
+        puts [format "        %.3f ns at %s on %s" {*}$item]
+    }
+
     set insertion [lindex $last 0]
     set skew      [expr {[lindex $last 0] - [lindex $first 0]}]
 

@@ -127,6 +127,7 @@ not in CI.
 | `make check-reset-x` | four-state reset simulation (bad variant: `check-reset-x-bad`) |
 | `make check-scan` | scan shift simulation on the final netlist (`check-scan-bad`) |
 | `make check-clock` | insertion, skew and phase in each mode (`check-clock-bad`) |
+| `make judge-tree` | the clock stage's tree on global-route parasitics, before routing (a report) |
 | `make check-sram-order` | SRAM clock order at ss and ff (`check-sram-order-bad`) |
 | `make views` | views for chip integration in `build/views`, checked (`views-bad`), integration notes, section 6 |
 | `make check-gates` | the bench's clock gate rule with probes in the gate cells (`check-gates-bad`) |

@@ -75,9 +75,9 @@ synth_inputs     = $(sort $(wildcard rtl/*.v)) $(FLOW_SDC) $(SRAM_LIB) $(SRAM_LE
 floorplan_inputs = $(addprefix $(FLOW)/,pins.tcl floorplan.tcl scan.tcl macros.tcl tapcell.tcl pdn.tcl) $(STAMPS)/synth.sum
 place_inputs     = $(addprefix $(FLOW)/,guides.tcl corner.tcl banks.tcl place.tcl scan.tcl legalize.tcl checks.tcl picture.py) $(MODE_SDC) $(STAMPS)/floorplan.sum
 cts_inputs       = $(addprefix $(FLOW)/,clock.tcl tree.tcl legalize.tcl) $(STAMPS)/place.sum
-route_inputs     = $(addprefix $(FLOW)/,route.tcl antenna.tcl legalize.tcl) $(STAMPS)/cts.sum
+route_inputs     = $(addprefix $(FLOW)/,route.tcl antenna.tcl hold.tcl legalize.tcl) $(STAMPS)/cts.sum
 final_inputs     = $(FLOW)/final.tcl $(STAMPS)/route.sum
-eco_inputs       = $(addprefix $(FLOW)/,eco.tcl extract.tcl legalize.tcl) $(STAMPS)/final.sum
+eco_inputs       = $(addprefix $(FLOW)/,eco.tcl extract.tcl hold.tcl legalize.tcl) $(STAMPS)/final.sum
 
 synth_section     = Floorplan
 floorplan_section = Placement

@@ -48,7 +48,15 @@ test mux. The first row is run 08's own clock stage, judged the same way.
    T6     T5 with the ring_clk builder        4.146      1.115   4.125   316        7
           buffering every 250 um (met1 to
           met4)
+   T7     T5 with a ring_clk chain to the     4.341      1.311   4.139   362        not
+          rate mux controller (met1 to                                         counted
+          met4)
    =====  ==================================  =========  ======  ======  =========  ===========
+
+The same lane 2 mid net came out at 0.11 pF in one global route and 0.5 pF
+in another (T5 on met1 to met4 against T7), so differences of 0.15 ns or so
+between trials lie within what global routing varies from one netlist to
+the next.
 
 What each trial showed:
 
@@ -70,6 +78,13 @@ What each trial showed:
 - T6: the ring_clk builder's spacing made no difference to its slowest net
   (0.57 ns at ss on the level net that reaches the rate mux controller), and
   was not kept.
+
+T7 tried a hand-built chain for ring_clk instead: the 17 rate mux controller
+registers at the inner corner on six clkbuf_16 down the left leg and along
+the bottom of the top band. The slowest ring_clk pin fell from 0.57 to
+under 0.24 ns at ss and the clock pins over 0.24 ns from 111 to 89, but it
+came after the release run had passed its clock stage and is not in the
+flow.
 
 The tree kept is T5 with clock nets on met1 to met4. The latest sinks are
 now the SRAM input registers (a stage after the macro pin) and the earliest
@@ -95,6 +110,20 @@ ECO round on run 08's routed database
    ===========================  ============================================
 
 ``repair_antennas`` after routing put in 275 diodes for those 12 nets and the
-router started again from 4,962 violations, so the round now puts one diode
-beside each failing gate pin and routes only its net again (see the ECO
-record of run 10).
+router started again from 4,962 violations. The round now puts one diode
+beside each failing gate pin and routes only its net again, up to three
+passes. Run again on the same database with that step:
+
+.. table:: ECO round on run 08 with diodes by pin
+
+   ========  ===============================  ===============================
+   Pass      Gate pins over a rule            Router
+   ========  ===============================  ===============================
+   1         13 (12 nets)                     505 violations at the start, 0
+                                              after four iterations
+   2         2                                0
+   3         0                                -
+   ========  ===============================  ===============================
+
+15 diodes in all. The round took 28 minutes on 4 threads, while two flow
+runs shared the machine.

@@ -17,6 +17,17 @@ foreach inst [[ord::get_db_block] getInsts] {
 # route.tcl, since the stock repair is skipped
 estimate_parasitics -global_routing
 repair_design_helper
+
+# Hold at every corner on global-route parasitics, by delay cells in rounds
+# (hold.tcl), legalized with the repair below. The stock repair at this stage
+# legalized the whole design for each buffer. The margin covers what
+# detailed routing moves, so that the ECO round has little left to route.
+source $::env(MONDEGO_FLOW)/hold.tcl
+estimate_parasitics -global_routing
+insert_hold_cells grt_hold 0.10 0.10
+report_worst_slack -min -digits 3
+report_worst_slack -max -digits 3
+
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

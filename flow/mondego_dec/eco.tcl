@@ -86,97 +86,11 @@ set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__clkbuf_* */sky130_fd_sc_hd__clkd
 repair_design -slew_margin 10 -cap_margin 10
 report_check_types -max_slew -max_capacitance -violators
 
-# Hold: one delay cell in front of each failing endpoint a round, placed at
-# the endpoint, with timing updated between rounds and a single legalization
-# at the end. repair_timing -hold legalizes the whole design after each of its
-# buffers here (about 40 s each).
-set hold_margin  0.03
-set setup_margin 0.10
-set hold_cells {
-    0.45 sky130_fd_sc_hd__dlygate4sd3_1
-    0.12 sky130_fd_sc_hd__dlygate4sd1_1
-    0.00 sky130_fd_sc_hd__buf_2
-}
-proc hold_endpoints {margin} {
-    set found {}
-    foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 \
-                          -endpoint_path_count 1 -sort_by_slack] {
-        set pin   [get_property $path_end endpoint]
-        set name  [get_full_name $pin]
-        set slack [get_property $path_end slack]
-        if {![dict exists $found $name] || $slack < [dict get $found $name]} {
-            dict set found $name $slack
-        }
-    }
-    return $found
-}
-
-set inserted 0
-set skipped  {}
-for {set round 1} {$round <= 8} {incr round} {
-    set ends [hold_endpoints $hold_margin]
-    set count 0
-    dict for {name slack} $ends {
-        if {[dict exists $skipped $name]} continue
-        set pin [get_pins -quiet $name]
-        set port 0
-        if {$pin eq ""} {
-            set pin [get_ports -quiet $name]
-            set port 1
-        }
-        if {$pin eq ""} {
-            dict set skipped $name "not found"
-            continue
-        }
-        set setup [get_property $pin slack_max]
-        set need  [expr {$hold_margin - $slack}]
-        set cell ""
-        foreach {above master} $hold_cells {
-            if {$need >= $above} { set cell $master; break }
-        }
-        # A delay cell may not take the setup slack: the endpoint keeps twice
-        # the hold need above the setup margin, or is left and reported
-        if {$setup ne "INF" && $setup < $setup_margin + 2.0 * $need} {
-            dict set skipped $name [format "hold %.3f setup %.3f" $slack $setup]
-            continue
-        }
-        # An output port gets its cell in front of the port alone, at the
-        # port's driver
-        if {$port} {
-            set bterm [sta::sta_to_db_port $pin]
-            set net   [$bterm getNet]
-            set iterm [$net getFirstOutput]
-            if {$iterm eq "NULL" || [llength [$net getITerms]] != 1} {
-                dict set skipped $name "port net with more than its driver"
-                continue
-            }
-        } else {
-            set iterm [sta::sta_to_db_pin $pin]
-            if {$iterm eq "NULL" || $iterm eq ""} {
-                dict set skipped $name "no instance pin"
-                continue
-            }
-        }
-        lassign [$iterm getAvgXY] found x y
-        if {!$found} { lassign [[$iterm getInst] getLocation] x y }
-        set index [incr inserted]
-        set where [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-        if {$port} {
-            insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -location $where \
-                -buffer_name eco_hold_$index -net_name eco_hold_net_$index
-        } else {
-            insert_buffer -buffer_cell $cell -load_pins $pin -location $where \
-                -buffer_name eco_hold_$index -net_name eco_hold_net_$index
-        }
-        incr count
-    }
-    puts [format "hold     round %d: %3d endpoints under %.2f ns, %3d delay cells inserted" $round [dict size $ends] $hold_margin $count]
-    if {!$count} break
-}
-dict for {name reason} $skipped {
-    puts "hold     left: $name ($reason)"
-}
-puts "hold     $inserted delay cells inserted"
+# Hold: delay cells in rounds (hold.tcl), legalized once below. The margin
+# covers the ECO session's own timing, which read +0.030 ns on run 08's round
+# where sign-off then found -0.085 ns at ff.
+source $::env(MONDEGO_FLOW)/hold.tcl
+insert_hold_cells eco_hold 0.12 0.10
 report_worst_slack -min -digits 3
 report_worst_slack -max -digits 3
 

@@ -32,8 +32,9 @@ set ::env(CAP_MARGIN)  20
 set ::env(SKIP_ANTENNA_REPAIR) 1
 
 # Timing repair after global routing legalizes the whole design for each hold
-# buffer (55 endpoints took over 30 minutes for ten). Slew and capacitance are
-# repaired in antenna.tcl, and hold on the routed database in the ECO round.
+# buffer (55 endpoints took over 30 minutes for ten). Slew, capacitance and
+# hold are repaired in antenna.tcl instead, and what routing moves in the ECO
+# round.
 set ::env(SKIP_INCREMENTAL_REPAIR) 1
 
 source $::env(MONDEGO_FLOW)/legalize.tcl

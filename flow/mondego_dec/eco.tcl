@@ -4,7 +4,11 @@
 
 # The round starts from the final database with the extracted parasitics of
 # each corner, so that repair sees what sign-off times. Only new and resized
-# cells move, and only the nets whose pins changed are routed again.
+# cells move, and only the nets whose pins changed are routed again. Routing
+# them again changes their parasitics, so the first round extracts its result
+# and starts a second round on it, in sessions of their own.
+set round [expr {[info exists ::env(MONDEGO_ECO_ROUND)] ? $::env(MONDEGO_ECO_ROUND) : 1}]
+puts "ECO round $round" 
 proc fail {message} {
     puts "FAIL: $message"
     exit 1
@@ -56,7 +60,8 @@ remove_fillers
 global_route -start_incremental
 
 # An output port whose net reaches logic gets a buffer of its own at the port,
-# so that the chip's load stays off the block's logic
+# so that the chip's load stays off the block's logic. The port keeps its net
+# (and the net its name); the driver and the logic move to a new net.
 set port_buffers 0
 foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "OUTPUT"} continue
@@ -68,17 +73,18 @@ foreach bterm [$block getBTerms] {
     }
     if {!$loads} continue
     set box [$bterm getBBox]
-    set where [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-                    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-    set output [odb::dbNet_create $block eco_port_[incr port_buffers]]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [ord::microns_to_dbu 12]), [ord::microns_to_dbu 2286])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [ord::microns_to_dbu 12]), [ord::microns_to_dbu 2236])}]
+    set inner [odb::dbNet_create $block eco_port_net_[incr port_buffers]]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+    }
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4] eco_port_buffer_$port_buffers]
-    lassign $where x y
-    $inst setLocation [ord::microns_to_dbu [expr {min(max($x, 12), 2286)}]] [ord::microns_to_dbu [expr {min(max($y, 12), 2236)}]]
+    $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    $bterm disconnect
-    $bterm connect $output
-    [$inst findITerm A] connect $net
-    [$inst findITerm X] connect $output
+    [$inst findITerm A] connect $inner
+    [$inst findITerm X] connect $net
     puts "port     [$bterm getName] gets [$inst getName]"
 }
 global_connect
@@ -86,11 +92,45 @@ set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__clkbuf_* */sky130_fd_sc_hd__clkd
 repair_design -slew_margin 10 -cap_margin 10
 report_check_types -max_slew -max_capacitance -violators
 
+# A register clock pin over 0.24 ns of slew at ss (150 ps at tt, sign-off's
+# bound) on a net with few such pins gets a clock buffer of its own at the
+# pin (run 10: a rate mux register on a level net of the ring_clk builder).
+# Clock gates and macros are left to the tree, whose trunks carry their own
+# routing rule.
+set clock_buffers 0
+set slow_pins {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set over {}
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![$iterm isInputSignal] || ![$master isSequential] || [$master isBlock] || [regexp {clkp} [$master getName]]} continue
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set slew [get_property $pin slew_max_rise]
+        if {$slew ne "INF" && $slew > 0.24} { lappend over [list $pin $iterm $slew] }
+    }
+    if {[llength $over] > 4} {
+        puts "clock    [$net getName]: [llength $over] register pins over 0.24 ns, left"
+        continue
+    }
+    foreach item $over { lappend slow_pins $item }
+}
+foreach item $slow_pins {
+    lassign $item pin iterm slew
+    lassign [$iterm getAvgXY] found x y
+    incr clock_buffers
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins $pin \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_clock_${round}_$clock_buffers -net_name eco_clock_net_${round}_$clock_buffers
+    [$iterm getNet] setSigType CLOCK
+    puts [format "clock    %s at %.3f ns gets eco_clock_%d_%d" [get_full_name $pin] $slew $round $clock_buffers]
+}
+
 # Hold: delay cells in rounds (hold.tcl), legalized once below. The margin
 # covers the ECO session's own timing, which read +0.030 ns on run 08's round
 # where sign-off then found -0.085 ns at ff.
 source $::env(MONDEGO_FLOW)/hold.tcl
-insert_hold_cells eco_hold 0.12 0.10
+insert_hold_cells eco_hold_$round 0.12 0.10
 report_worst_slack -min -digits 3
 report_worst_slack -max -digits 3
 
@@ -114,6 +154,7 @@ check_placement -verbose
 
 # Nets of every new or resized cell are routed again
 set touched 0
+set touched_nets {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} continue
@@ -121,6 +162,7 @@ foreach inst [$block getInsts] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial]} continue
         set wire [$net getWire]
+        dict set touched_nets [string map {\\ ""} [$net getName]] 1
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
             incr touched
@@ -140,7 +182,10 @@ detailed_route -droute_end_iter 64 -verbose 1
 # antenna on its small gate (run 08's round left 12 nets). Each gate pin that
 # breaks a rule gets a diode beside it, its net is routed again, and the check
 # repeats, at most three times. repair_antennas judged every net on its
-# global route here and put in 275 diodes for those 12 nets.
+# global route here and put in 275 diodes for those 12 nets. Only nets that
+# the round routed again are judged: the flow's own check counts a few nets
+# that sign-off passes, among them clock trunks with their own rule, which
+# the router then left open (run 10).
 proc antenna_pins {file} {
     set pins {}
     set net ""
@@ -149,7 +194,9 @@ proc antenna_pins {file} {
     while {[gets $stream line] >= 0} {
         if {[regexp {^Net: (.+)$} $line -> net]} { set pin ""; continue }
         if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} continue
-        if {[string match *VIOLATED* $line] && $pin ne ""} { dict set pins $pin $net }
+        if {[string match *VIOLATED* $line] && $pin ne "" && [dict exists $::touched_nets [string map {\\ ""} $net]]} {
+            dict set pins $pin $net
+        }
     }
     close $stream
     return $pins
@@ -171,7 +218,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         if {$iterm eq "NULL"} { fail "antenna pin $pin not found" }
         set net [$iterm getNet]
         lassign [[$iterm getInst] getLocation] x y
-        set diode [odb::dbInst_create $block $diode_master eco_diode_[incr diodes]]
+        set diode [odb::dbInst_create $block $diode_master eco_diode_${round}_[incr diodes]]
         $diode setLocation $x $y
         $diode setPlacementStatus PLACED
         [$diode findITerm DIODE] connect $net
@@ -201,5 +248,37 @@ filler_placement {sky130_fd_sc_hd__fill_*}
 global_connect
 check_placement -verbose
 
-write_db $::env(MONDEGO_OUTPUT)
-puts "ECO round: done"
+# ------------------------------------------------------------------------------
+# Second round
+# ------------------------------------------------------------------------------
+
+# The first round's result is extracted at each corner and repaired once more,
+# each in a session of its own, since the nets routed again (long nets among
+# them) have new parasitics.
+if {$round == 1} {
+    set first $::env(MONDEGO_OUTPUT).round1.odb
+    write_db $first
+    set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+    set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
+    foreach {corner model} {ss max tt nom ff min} {
+        set spef $::env(MONDEGO_OUTPUT).round1_$corner.spef
+        if {[catch {exec env MONDEGO_DATABASE=$first MONDEGO_RULES=$rules.$model.calibre MONDEGO_SPEF=$spef \
+                openroad -no_init -threads $threads -exit $::env(MONDEGO_FLOW)/extract.tcl \
+                > $::env(MONDEGO_OUTPUT).round1_extract_$corner.log 2>@1} message]} {
+            fail "extraction of the first round at $corner: $message"
+        }
+        if {![file size $spef]} { fail "no parasitics from the first round at $corner" }
+        set ::env(MONDEGO_SPEF_[string toupper $corner]) $spef
+    }
+    set log $::env(MONDEGO_OUTPUT).round2.log
+    set status [catch {exec env MONDEGO_ECO_ROUND=2 MONDEGO_DATABASE=$first \
+        openroad -no_init -threads $threads -exit $::env(MONDEGO_FLOW)/eco.tcl > $log 2>@1} message]
+    if {$status || [catch {exec grep -q "^ECO round 2: done" $log}]} {
+        fail "second round failed, see $log: $message"
+    }
+    foreach line [split [exec grep -E "^(ECO round|port|clock|hold|antenna|eco  )" $log] \n] { puts "round 2  $line" }
+    puts "ECO round: done"
+} else {
+    write_db $::env(MONDEGO_OUTPUT)
+    puts "ECO round 2: done"
+}

@@ -41,4 +41,8 @@ unit pictures ``06_placed_units.png`` and ``06_final_units.png``.
         (global-route                                                     (core L)
         parasitics), ECO
         round on run 08
+   10   routed, whole       +0.847     0         +0.012  0         6      3,755,477
+        sign-off (tree T3,                       (ff)                     (core L)
+        ECO round; trunks
+        open, loops)
    ===  ==================  =========  ========  ======  ========  =====  ===========

@@ -92,6 +92,73 @@ set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__clkbuf_* */sky130_fd_sc_hd__clkd
 repair_design -slew_margin 10 -cap_margin 10
 report_check_types -max_slew -max_capacitance -violators
 
+# repair_design judges new wires by estimate (EST-0027) and so cannot see a
+# routed wire that is longer than its pins need. Nets still over a slew or
+# capacitance limit with their extracted parasitics are routed again here
+# (run 11: a lane net of 210 um between its pins routed over 1.5 mm). Their
+# diodes go, since they were placed for the old route and the antenna passes
+# below judge the new one. A net whose pins span more than 400 um, and in
+# the second round any net still over, gets a buffer halfway between its
+# driver and its loads. The global router keeps a net's old route unless
+# the net changes, so the driver is connected again to mark it. Clock nets
+# are left to the tree.
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set electrical [sta::redirect_string_end]
+set wire_nets {}
+foreach line [split $electrical \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+) \(VIOLATED\)} $line -> name slack]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isSpecial]} continue
+    dict set wire_nets [$net getName] $net
+}
+set long_buffers 0
+set removed_diodes 0
+dict for {name net} $wire_nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[string match *__diode_* [$master getName]]} {
+            odb::dbInst_destroy [$iterm getInst]
+            incr removed_diodes
+        } elseif {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    set box [$net getTermBBox]
+    set span [ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]]
+    set message [format "wire     %s: span %.0f um, routed again" $name $span]
+    if {($span > 400 || $round > 1) && [llength $loads]} {
+        lassign [$driver getAvgXY] found dx dy
+        set lx 0
+        set ly 0
+        set pins {}
+        foreach iterm $loads {
+            lassign [$iterm getAvgXY] found x y
+            incr lx $x
+            incr ly $y
+            lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+        set x [expr {($dx + $lx / [llength $loads]) / 2}]
+        set y [expr {($dy + $ly / [llength $loads]) / 2}]
+        incr long_buffers
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $pins \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name eco_wire_${round}_$long_buffers -net_name eco_wire_net_${round}_$long_buffers
+        append message ", buffer eco_wire_${round}_$long_buffers halfway"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    $driver disconnect
+    $driver connect $net
+    puts $message
+}
+puts "wire     [dict size $wire_nets] nets over a limit routed again, $long_buffers buffers, $removed_diodes diodes removed"
+
 # A register clock pin over 0.24 ns of slew at ss (150 ps at tt, sign-off's
 # bound) on a net with few such pins gets a clock buffer of its own at the
 # pin (run 10: a rate mux register on a level net of the ring_clk builder).
@@ -169,6 +236,9 @@ foreach inst [$block getInsts] {
         }
     }
 }
+dict for {name net} $wire_nets {
+    dict set touched_nets [string map {\\ ""} $name] 1
+}
 puts "eco      $touched nets opened for routing"
 global_route -end_incremental
 set_routing_layers -signal met1-met4 -clock met1-met4
@@ -182,10 +252,17 @@ detailed_route -droute_end_iter 64 -verbose 1
 # antenna on its small gate (run 08's round left 12 nets). Each gate pin that
 # breaks a rule gets a diode beside it, its net is routed again, and the check
 # repeats, at most three times. repair_antennas judged every net on its
-# global route here and put in 275 diodes for those 12 nets. Only nets that
-# the round routed again are judged: the flow's own check counts a few nets
-# that sign-off passes, among them clock trunks with their own rule, which
-# the router then left open (run 10).
+# global route here and put in 275 diodes for those 12 nets. Every signal
+# net is judged (run 11 left two nets that the round had not routed again,
+# one of them from the routing stage). Clock nets are not: the flow's own
+# check counts clock trunks with their own rule that sign-off passes, and
+# the router left two of them open once they had diodes (run 10).
+set clock_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
+        dict set clock_nets [string map {\\ ""} [$net getName]] 1
+    }
+}
 proc antenna_pins {file} {
     set pins {}
     set net ""
@@ -194,7 +271,7 @@ proc antenna_pins {file} {
     while {[gets $stream line] >= 0} {
         if {[regexp {^Net: (.+)$} $line -> net]} { set pin ""; continue }
         if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} continue
-        if {[string match *VIOLATED* $line] && $pin ne "" && [dict exists $::touched_nets [string map {\\ ""} $net]]} {
+        if {[string match *VIOLATED* $line] && $pin ne "" && ![dict exists $::clock_nets [string map {\\ ""} $net]]} {
             dict set pins $pin $net
         }
     }
@@ -205,7 +282,7 @@ proc antenna_pins {file} {
 set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
 set diodes 0
 for {set pass 1} {$pass <= 3} {incr pass} {
-    set report $::env(MONDEGO_OUTPUT).antenna_$pass.rpt
+    set report $::env(MONDEGO_OUTPUT).round${round}_antenna_$pass.rpt
     check_antennas -report_file $report
     set pins [antenna_pins $report]
     puts "antenna  pass $pass: [dict size $pins] gate pins over a rule"

@@ -335,7 +335,8 @@ def main():
             port_delay[key] = delays
             continue
         if instance not in renamed:
-            if re.match(r"ANTENNA_\d+$", instance) and pin == "DIODE":
+            # The flow's diodes (ANTENNA_N) and the ECO round's (eco_diode_R_N)
+            if re.match(r"(ANTENNA_\d+|eco_diode_\d+_\d+)$", instance) and pin == "DIODE":
                 dropped["interconnect delays to antenna diodes (no model in the netlist)"] += 1
                 continue
             sys.exit(f"sdf_netlist: interconnect target {target} is not in the netlist")

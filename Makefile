@@ -367,7 +367,7 @@ check-clock: $(FINAL_DONE) $(HANDOFF)/spef/mondego_dec_ss.spef
 	status=0; for mode in wide narrow shift; do \
 	    MONDEGO_MODE=$$mode MONDEGO_DATABASE=$(FINAL_RESULTS)/6_final.odb MONDEGO_SPEF=$(HANDOFF)/spef/mondego_dec_ss.spef $(CLOCK_ENV) \
 	        $(OPENROAD) $(FLOW)/clock_report.tcl > $(CHECKS)/clock_$$mode.log 2>&1 || status=1; \
-	    grep -E "^(Tree|wide|narrow|shift|FAIL|Clock report| +(earliest|latest|phase|bb_clk))" $(CHECKS)/clock_$$mode.log; \
+	    grep -E "^(Tree|wide|narrow|shift|FAIL|Clock report| +(earliest|latest|phase|bb_clk|stages)|          )" $(CHECKS)/clock_$$mode.log; \
 	done; \
 	exit $$status
 

@@ -92,20 +92,20 @@ that the outgoing clock was taken as stopped. An output of the old rate can
 still leave at the edge where the restart takes effect, so the baseband should
 take the first output at the new rate once the next interval matches it.
 
-The switch was simulated on the run 06 final netlist with the layout's delays
+The switch was simulated on the run 11 final netlist with the layout's delays
 (``make switch-sdf``, seed 1, four switches each way at ss and at ff). Cycles
 are dsp_clk cycles from the select write.
 
-.. table:: Rate switch with SDF (run 06 netlist)
+.. table:: Rate switch with SDF (run 11 netlist)
 
    ======  ===============  ===================  ===================  ==============
    Corner  Direction        To the new mode      To the first valid   Shortest phase
                                                  output
    ======  ===============  ===================  ===================  ==============
-   ss      wide to narrow   58 to 59             1,647                6.071 ns
-   ss      narrow to wide   47 to 48             468 to 469           6.071 ns
-   ff      wide to narrow   57 to 58             1,646 to 1,647       6.505 ns
-   ff      narrow to wide   47 to 48             468 to 469           6.505 ns
+   ss      wide to narrow   58                   1,647                6.525 ns
+   ss      narrow to wide   47 to 48             468 to 469           6.525 ns
+   ff      wide to narrow   57 to 58             1,646 to 1,647       6.612 ns
+   ff      narrow to wide   47 to 48             468 to 469           6.612 ns
    ======  ===============  ===================  ===================  ==============
 
 The simulation applies no timing checks, since Icarus has none, and its
@@ -120,17 +120,25 @@ registers on port paths, so the chip must place its clock edges at the pins
 with the block's insertion in mind. The next table gives the measured
 insertion from each clock pin to the latest dsp_clk sink at ss, and the
 arrival of the forwarded bb_clk at its pin, from the final database with its
-extracted parasitics (``make check-clock``, run 08, before the ECO round).
+extracted parasitics (``make check-clock``, run 11, the signed-off ECO
+round's database).
 
-.. table:: Clock latency at ss
+.. table:: Clock latency at ss (run 11)
 
    ======  ========  ===============  ===============  ==============
    Mode    Clock     Earliest sink    Latest sink      bb_clk at pin
    ======  ========  ===============  ===============  ==============
-   wide    clk_a     3.015 ns         5.117 ns         3.595 ns
-   narrow  clk_b     3.008 ns         5.109 ns         3.587 ns
-   shift   scan_clk  3.284 ns         5.385 ns         3.863 ns
+   wide    clk_a     2.996 ns         4.432 ns         3.675 ns
+   narrow  clk_b     2.989 ns         4.425 ns         3.668 ns
+   shift   scan_clk  3.381 ns         4.817 ns         4.060 ns
    ======  ========  ===============  ===============  ==============
+
+The mean clock arrival at the registers on port paths, which the port
+budgets count from, is 3.440 ns in wide, 3.438 ns in narrow and 3.814 ns in
+shift at ss (1.911, 1.911 and 2.134 ns at tt; 1.262, 1.262 and 1.402 ns at
+ff), and no such register is clocked more than 0.470 ns from that mean
+(sign-off's clocks check, run 11). The latest sinks are SRAM input registers, which the
+SRAM clock order clocks a stage after the macro pin.
 
 The latency misses the block's bound of 3.5 ns (see the README). A chip that
 balances clk_a, clk_b and scan_clk against other blocks must take these

@@ -440,7 +440,44 @@ derate.
 The sum lies under the 3.5 ns bound, but a stage's delay grows with the
 spread of its loads, and the slowest paths through tops and mids with the
 longest wires add 0.3 to 0.5 ns. The bound is therefore missed (runs 07 and
-08). A level fewer would meet it, but a clkbuf_16 cannot drive a lane's
+08).
+
+The next table gives the stages as built and measured in run 11, on the
+signed-off database with its extracted parasitics at ss in wide mode, from
+the clock report of ``make check-clock`` (the path to its latest sink, a
+lane 2 SRAM input register, and to its earliest, a front end register).
+Each delay holds the stage's cell and the wire to the next stage, without
+the derate.
+
+.. table:: Stages as measured in run 11 (ss, wide)
+
+   ===================  ==============  ================  ===============
+   Stage                Cell            To the latest     To the earliest
+                                        sink              sink
+   ===================  ==============  ================  ===============
+   Port buffer          clkbuf_16       0.357 ns          0.357 ns
+   Rate mux             two nand2_4     0.295 ns          0.295 ns
+   Test mux             nand2_4,        0.352 ns          0.352 ns
+                        nand2_8
+   Trunk                clkbuf_16       0.376 ns          0.290 ns
+                        (clkbuf_4 to
+                        the free group)
+   Pad buffers          two clkbuf_16   -                 0.530 ns
+   Clock gate           sdlclkp_4       0.902 ns          -
+   Head buffer          clkbuf_16       0.341 ns          0.370 ns
+   Top                  clkbuf_16       0.479 ns          0.293 ns
+   Mid (bank mid)       clkbuf_16       0.649 ns          0.277 ns
+   Macro leaf           clkbuf_16       0.312 ns          -
+   Leaf (input leaf)    clkbuf_16       0.368 ns          0.231 ns
+   Sum                                  4.432 ns          2.996 ns
+   ===================  ==============  ================  ===============
+
+Against the plan, the clock gate (0.90 ns for 0.45) and the bank mid that
+drives the macro leaf and the read-data registers (0.65 ns for 0.42) cost
+most, and the SRAM input registers sit two stages below a mid by design
+(section 6.5). The ungated groups are padded with two buffers towards the
+gated branches and still arrive 1.4 ns earlier, which is the skew that the
+clock report measures. A level fewer would meet it, but a clkbuf_16 cannot drive a lane's
 mids from one point and the clock gate cannot drive more than a few loads.
 
 Each branch is one clock gate (three lanes, the LMS engine) or one group of

@@ -8,10 +8,12 @@ Runs
 
 Each run that decided something has a record beside this table. Timing is at
 ss_100C_1v60 in wide mode unless the record says otherwise. Runs 05 and 06
-give the worst hold over every mode and corner. ``signoff.csv`` is written by
-``signoff run --record`` and holds the figures of run 06. ``make cell-counts``
-writes ``01_cell_counts.rst``, and ``make pictures RUN="Run 06"`` wrote the
-unit pictures ``06_placed_units.png`` and ``06_final_units.png``.
+give the worst hold over every mode and corner, and run 11 gives the worst
+setup and hold over every mode and corner. ``signoff.csv`` is written by
+``signoff run --record`` and holds the figures of run 11. ``make cell-counts``
+writes ``01_cell_counts.rst``, and ``make pictures RUN="Run 11"`` wrote the
+unit pictures ``11_placed_units.png`` and ``11_final_units.png`` (runs 06 and
+08 have their own).
 
 .. table:: Runs
 
@@ -45,4 +47,7 @@ unit pictures ``06_placed_units.png`` and ``06_final_units.png``.
         sign-off (tree T3,                       (ff)                     (core L)
         ECO round; trunks
         open, loops)
+   11   release: routed     +0.998     0         +0.120  0         0      3,755,477
+        tree T5, two-round                       (ff)                     (core L)
+        ECO, SIGNOFF PASS
    ===  ==================  =========  ========  ======  ========  =====  ===========

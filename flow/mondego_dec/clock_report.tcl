@@ -152,6 +152,53 @@ foreach mode $modes {
         puts [format "        bb_clk   %6.3f" [get_property [sta::find_pin bb_clk] arrival_max_rise]]
     }
 
+    # The stages of the latest and the earliest sink's clock path, from the
+    # sink back to the clock port: each driving cell with the arrival at its
+    # output of the edge that becomes the sink's rising edge, and the delay of
+    # its stage (wire and cell)
+    foreach {label sink} [list latest [lindex $last 1] earliest [lindex $first 1]] {
+        set iterm [sta::sta_to_db_pin [get_pins $sink]]
+        set stages {}
+        set edge   rise
+        while {$iterm ne "NULL" && [llength $stages] < 20} {
+            set net [$iterm getNet]
+            if {$net eq "NULL"} break
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                set bterms [$net getBTerms]
+                if {[llength $bterms]} { lappend stages [list port [[lindex $bterms 0] getName] 0.0] }
+                break
+            }
+            set inst [$driver getInst]
+            set out  [get_pins [$inst getName]/[[$driver getMTerm] getName]]
+            lappend stages [list [[$inst getMaster] getName] [$inst getName] [get_property $out arrival_max_$edge]]
+            # Behind an inverting cell the sink's rising edge is a falling one
+            if {[regexp {__(nand|nor|inv|clkinv)} [[$inst getMaster] getName]]} {
+                set edge [expr {$edge eq "rise" ? "fall" : "rise"}]
+            }
+            # On to the clock input of the driving cell
+            set next "NULL"
+            foreach input [$inst getITerms] {
+                if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+                set type [[$input getNet] getSigType]
+                if {$type eq "CLOCK" || [lsearch {A CLK A0 A1 B} [[$input getMTerm] getName]] >= 0} {
+                    if {$type eq "CLOCK"} { set next $input; break }
+                    if {$next eq "NULL"} { set next $input }
+                }
+            }
+            set iterm $next
+        }
+        puts "        stages to the $label sink, from the port:"
+        set previous 0.0
+        foreach stage [lreverse $stages] {
+            lassign $stage cell name arrival
+            puts [format "          %-32s %-48s %6.3f ns  %+6.3f" [regsub {^sky130_fd_sc_hd__} $cell ""] $name $arrival [expr {$arrival - $previous}]]
+            set previous $arrival
+        }
+        puts [format "          %-32s %-48s %6.3f ns  %+6.3f" sink $sink [lindex [expr {$label eq "latest" ? $last : $first}] 0] \
+            [expr {[lindex [expr {$label eq "latest" ? $last : $first}] 0] - $previous}]]
+    }
+
     # Shift mode insertion is reported and not bound
     if {$mode ne "shift" && $insertion > $insertion_limit} {
         puts "FAIL: $mode insertion [format %.3f $insertion] ns over $insertion_limit ns"

@@ -12,20 +12,20 @@ coefficient banks. The block is one flat level in sky130hd with six
 wide (clk_a, 75 MHz, decimation 16), narrow (clk_b, 60 MHz, decimation 32) and
 scan shift modes.
 
-![Routed layout by unit](runs/08_final_units.png)
+![Routed layout by unit](runs/11_final_units.png)
 
-The picture is the routed layout of run 08, cells coloured by unit: the three
+The picture is the routed layout of run 11, cells coloured by unit: the three
 lanes in their columns around their SRAM pairs, the front end at the inner
 corner, the FIR combine by the baseband pins on the left edge, the ring node
 at the top left and the LMS engine in the left leg.
 
-**Status: not signed off.** The figures below come from run 08
-(`runs/08_routed_tree_by_hand.rst`), the routed layout of the hand-built
-dsp_clk tree, judged by `signoff run -D variant=base` before the ECO round,
-which did not finish. The dsp_clk tree misses its insertion and skew bounds
-(three designs recorded in run 07), hold fails at every corner, scan chain 5
-does not shift, and a few slew pins are over. What fails is listed by class in
-`signoff/pending`.
+**Status: signed off, release 1.0.** `signoff run` gives SIGNOFF PASS on
+the layout of run 11 (`runs/11_release_run.rst`), the ECO round's database
+(flow variant eco), in wide, narrow and scan shift modes at ss, tt and ff.
+One project check is not met: the dsp_clk insertion (4.432 ns against
+3.5) and skew (1.436 ns against 0.6) of specification 6.6, which stand in
+`signoff/pending` after three tree designs. Sign-off's own clock checks
+(port skew 0.470 ns against 0.5, clock slew 121 ps against 150) pass.
 
 ## RTL freeze
 
@@ -45,30 +45,35 @@ integration notes also state.
 
 ## Targets and results
 
-Bench figures come from `signoff run`, layout figures from run 08 (the
-commit that adds `runs/08_routed_tree_by_hand.rst`). Timing is at the slow
-corner unless stated.
+Bench figures come from `signoff run`, layout figures from run 11 (commit
+e1cb990 for the layout and the project's checks, the sign-off run with
+`--record` at commit 871580e, whose pending list is the only change). Timing
+is the worst over the three modes and corners unless stated.
 
 | Target | Bound | Measured | Source |
 |---|---|---|---|
 | Output interval, wide | at most 16 cycles, every interval exactly 16 | 16 | bench, test=wide |
 | Output interval, narrow | at most 32, every interval exactly 32 | 32 | bench, test=narrow |
 | Tuning loop, window end to mod_tune | at most 7 cycles | 4 | bench, test=wide |
-| Rate switch recovery | at most 4,096 cycles | 1,647 (final netlist with SDF, ss and ff) | make switch-sdf, run 08 |
-| Shortest dsp_clk phase in the switch | at least 6.0 ns | 6.590 ns (final netlist with SDF) | make switch-sdf, run 08 |
-| Line and branch coverage | at least 90% | pass | signoff coverage, run 08 |
-| Mutants caught | 26 of 30, 14 of 20 control | pass (15 and 103 caught by make check-gates only) | signoff mutants |
-| Cells | about 37,000 | 35,779 at area mapping, 78,281 in the flow's synthesis | make cell-counts |
-| Setup, every mode and corner | no negative slack | +0.985 ns worst (wide, ss) | run 08 |
-| Hold, every mode and corner | no negative slack | -0.534 ns ss, -0.403 tt, -0.236 ff (missed) | run 08 |
-| dsp_clk insertion, wide and narrow | at most 3.5 ns | 5.117 ns (missed) | make check-clock, run 08 |
-| dsp_clk skew, every mode | at most 0.6 ns | 2.101 ns (missed) | make check-clock, run 08 |
-| Shortest phase at the sinks | at least 6.0 ns | 6.185 ns | make check-clock, run 08 |
-| SRAM clock order (specification 6.5) | every margin at least 0 | +0.029 ns worst (input, ff) | make check-sram-order, run 08 |
-| Scan shift, every chain | exact stitched length | 8 of 9 chains exact, chain 5 broken (missed) | make check-scan, run 08 |
-| IR drop per rail | at most 3% | 0.056% on each rail | signoff ir, run 08 |
-| Power, wide workload | reported | 97.8 mW | signoff power, run 08 |
-| DRC and LVS | clean | clean (SRAMs as the kit's black boxes) | signoff drc, lvs, run 08 |
+| Rate switch recovery | at most 4,096 cycles | 1,647 cycles (final netlist with SDF, ss and ff) | make switch-sdf, run 11 |
+| Shortest dsp_clk phase in the switch | at least 6.0 ns | 6.525 ns (final netlist with SDF, ss) | make switch-sdf, run 11 |
+| Line and branch coverage | at least 90% | 99.6% lines, 99.1% branches | signoff coverage, run 11 |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 16 of 20 (15 and 103 caught by make check-gates only) | signoff mutants, run 11 |
+| Cells | about 37,000 | 35,779 at area mapping, 78,275 in the flow's synthesis | make cell-counts, signoff size |
+| Setup, every mode and corner | no negative slack | +0.998 ns worst (wide, ss) | signoff slack, run 11 |
+| Hold, every mode and corner | no negative slack | +0.120 ns worst (ff) | signoff slack, run 11 |
+| Port skew (sign-off) | at most 0.5 ns | 0.470 ns (ss) | signoff clocks, run 11 |
+| Clock slew at tt (sign-off) | at most 150 ps | 121 ps | signoff clocks, run 11 |
+| Slew, capacitance, fanout | the kit's limits | met at every corner | signoff electrical, run 11 |
+| dsp_clk insertion, wide and narrow | at most 3.5 ns | 4.432 ns wide, 4.425 narrow (missed) | make check-clock, run 11 |
+| dsp_clk skew, every mode | at most 0.6 ns | 1.436 ns (missed) | make check-clock, run 11 |
+| Shortest phase at the sinks | at least 6.0 ns | 6.485 ns | make check-clock, run 11 |
+| SRAM clock order (specification 6.5) | every margin at least 0, inputs 0.1 ns after the pin | +0.024 ns worst (read, ff); inputs 0.183 ns | make check-sram-order, run 11 |
+| Scan shift, every chain | exact stitched length | all nine chains exact (493 to 503 flops) | make check-scan, run 11 |
+| IR drop per rail | at most 3% | 0.056% on each rail | signoff ir, run 11 |
+| Power, wide workload | reported | 100.3 mW (tt) | signoff power, run 11 |
+| Antenna | the kit's rules | no net over | signoff antenna, run 11 |
+| DRC and LVS | clean | clean (SRAMs as the kit's black boxes) | signoff drc, lvs, run 11 |
 
 ## Tools
 
@@ -84,12 +89,12 @@ sky130A PDK in `$PDK_ROOT`.
 It runs `signoff run signoff/mondego_dec.toml --only lock,design,bench,coverage,mutants`,
 the four-state reset simulation (`make check-reset-x`), the clock gate check
 (`make check-gates`) and the flow through synthesis and floorplan
-(`make floorplan`), and ends with a count of passed and failed steps. It takes
-about 7 minutes. Placement takes about 50 minutes since the unit regions
-came in (its timing-driven passes repair the netlist twice and throw the
-repair away), so placement, `make early`, `make check-floorplan` and the
-routed layout (about three hours to the ECO round) run in `make signoff`,
-not in CI.
+(`make floorplan`), and ends with a count of passed and failed steps. It took
+3 minutes on a clean clone at commit bdfac04 with an empty HOME, on 7 cores.
+Placement takes about 45 minutes (its timing-driven passes repair the
+netlist twice and throw the repair away), so placement, `make early`,
+`make check-floorplan` and the routed layout (about two and a half hours to
+the end of the ECO round in run 11) run in `make signoff`, not in CI.
 
 ## Layout of the repository
 

@@ -278,23 +278,28 @@ path through the model in OpenSTA, so a top times the baseband interface with
 bb_clk as this clock-to-output arc.
 
 The next table gives figures of the models at the smallest load of their
-tables (0.5 fF), from ``make views`` on the run 06 database.
+tables (0.5 fF), from ``make views`` on the run 11 database.
 
 .. table:: Model figures (ns)
 
    ======  ======  ==========  ===========  ===============
    Mode    Corner  Insertion   bb_clk rise  bb_valid output
    ======  ======  ==========  ===========  ===============
-   wide    ss      3.834       3.485        4.278
-   wide    tt      2.134       1.928        2.342
-   wide    ff      1.404       1.283        1.545
-   narrow  ss      3.870       3.522        4.314
-   narrow  tt      2.156       1.950        2.364
-   narrow  ff      1.420       1.299        1.560
-   shift   ss      3.592       3.243        4.036
-   shift   tt      2.008       1.802        2.216
-   shift   ff      1.324       1.203        1.464
+   wide    ss      4.102       3.291        4.523
+   wide    tt      2.302       1.826        2.459
+   wide    ff      1.502       1.201        1.601
+   narrow  ss      4.097       3.285        4.517
+   narrow  tt      2.300       1.823        2.457
+   narrow  ff      1.501       1.199        1.599
+   shift   ss      4.478       3.666        4.898
+   shift   tt      2.526       2.049        2.683
+   shift   ff      1.643       1.341        1.741
    ======  ======  ==========  ===========  ===============
+
+The wide model's insertion at ss (4.102 ns) lies below the clock report's
+latest sink of section 4.2 (4.432 ns). The clock report applies the mode
+SDC's 5% late derate, which the writer sets aside (below); that accounts for
+about 0.2 ns of the difference, and the remaining 0.12 ns was not traced.
 
 Insertion is the maximum clock tree path of the mode's source clock. The
 models leave out the following.
@@ -325,17 +330,19 @@ models leave out the following.
 6.4 Netlists and parasitics
 ---------------------------
 
-``mondego_dec.v`` holds the logic cells and the six SRAMs (79,967 instances)
-without supply ports, and leaves out the fill, tap, decap and antenna diode
-cells (324,747). The layout has no decap cells. ``mondego_dec_physical.v``
+``mondego_dec.v`` holds the logic cells and the six SRAMs (78,672 instances
+in run 11) without supply ports, and leaves out the fill, tap, decap and
+antenna diode cells (321,260). The layout has no decap cells. ``mondego_dec_physical.v``
 holds every cell, with VDD and VSS as ports and each cell's supply pins
 connected.
 
-Each SPEF holds every routed net (79,834) with its coupling capacitance.
+Each SPEF holds every routed net (78,986 in run 11) with its coupling
+capacitance.
 Coupling below 0.1 fF is grounded. The SPEF names the diodes' pins, so it
 belongs with the physical netlist, which OpenSTA annotates without a warning.
 With the logical netlist, OpenSTA warns for each diode pin (24,135 warnings
-at ff) and leaves 389 drivers partly annotated. The drivers that stay
+at ff on run 06's database; not counted again for run 11) and left 389
+drivers partly annotated there. The drivers that stay
 unannotated with either netlist have no wire (floating clock tree dummy
 loads, unused SRAM outputs and unused tie outputs).
 

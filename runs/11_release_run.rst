@@ -128,7 +128,7 @@ stay missed after the three tree designs of runs 07 and 09, and stand in
 ``signoff/pending`` as a project row.
 
 The clock report prints the stages of its latest and earliest sinks' clock
-paths since commit that follows this record's first version; the stage table
+paths since commit eb61fb7; the stage table
 of specification 6.6 comes from that report, run once by hand on this run's
 database in wide mode with the ss parasitics of ``make views``. Its other
 figures equal those of ``make check-clock`` above.

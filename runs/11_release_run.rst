@@ -70,7 +70,55 @@ Timing is the worst over wide, narrow and shift at ss, tt and ff.
 
 The verdict of that run was FAIL only because the
 pending list still held rows for slack, clocks and electrical, under which
-nothing failed, and because ``runs/signoff.csv`` held run 06's figures.
+nothing failed, and because ``runs/signoff.csv`` held run 06's figures. With
+those rows gone, ``signoff run --record`` on the same database gave SIGNOFF
+PASS (29 checks passed; frozen, rebuilt, levels, faults and record not
+applicable), and ``signoff run --release`` at commit a5cbedc gave
+SIGNOFF PASS with the release bars (30 checks passed; frozen, rebuilt, levels and faults not applicable).
+
+A rebuild from an empty build folder at the tag runs the ECO round on 8
+threads, where this run's second round ran on 7, so its ECO result can
+differ in detail from the one signed off here; such a rebuild was not run.
+
+Excerpt of ``signoff run --release`` at commit a5cbedc (one line a check):
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 14 s
+   PASS  bench        15 of 15 items passed, 38 s
+   PASS  structure    6 of 6 items passed, 42 s
+   PASS  coverage     3 of 3 items passed, 91 s
+   PASS  equiv        6 of 6 items passed, 104 s
+   PASS  crossings    9 of 9 items passed, 108 s
+   PASS  antenna      1 of 1 items passed, 136 s
+   PASS  grid         7 of 7 items passed, 176 s
+   PASS  placement    4 of 4 items passed, 246 s
+   PASS  parasitics   3 of 3 items passed, 252 s
+   PASS  electrical   28 of 28 items passed, 252 s
+   PASS  corners      15 of 15 items passed, 253 s
+   PASS  slack        75 of 75 items passed, 253 s
+   PASS  macros       7 of 7 items passed, 312 s
+   PASS  constrained  26 of 26 items passed, 431 s
+   PASS  clocks       24 of 24 items passed, 431 s
+   PASS  exceptions   3 of 3 items passed, 431 s
+   PASS  sdc          35 of 35 items passed, 432 s
+   PASS  routing      6 of 6 items passed, 456 s
+   PASS  power        5 of 5 items passed, 475 s
+   PASS  rtl          6 of 6 items passed, 506 s
+   PASS  gatesim      18 of 18 items passed, 526 s
+   PASS  ir           2 of 2 items passed, 553 s
+   PASS  mutants      2 of 2 items passed, 627 s
+   PASS  lvs          10 of 10 items passed, 847 s
+   PASS  drc          3 of 3 items passed, 1312 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS mondego_dec: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 The faults of the first ECO round
 ---------------------------------

@@ -75,6 +75,35 @@ is the worst over the three modes and corners unless stated.
 | Antenna | the kit's rules | no net over | signoff antenna, run 11 |
 | DRC and LVS | clean | clean (SRAMs as the kit's black boxes) | signoff drc, lvs, run 11 |
 
+## Release notes
+
+### Release 1.0 (tag v1.0)
+
+Release 1.0 is the layout of run 11 (`runs/11_release_run.rst`): `make
+signoff` from an empty build folder at commit bdfac04 up to the final
+stage, and from the ECO round on at commit e1cb990, whose flow files the tag
+holds unchanged (after e1cb990 only the clock report's printout, the
+check-clock target's filter, the pending list and the documents changed).
+`signoff run --record` on that database at commit 871580e gave
+**SIGNOFF PASS** (29 checks passed; frozen, rebuilt, levels, faults and
+record not applicable), and `signoff run --release` at commit a5cbedc
+gave SIGNOFF PASS with the release bars (30 checks passed; frozen, rebuilt, levels and faults not applicable).
+
+- Signed off: function (bench, coverage, mutants, gate-level simulation,
+  equivalence), structure, crossings, placement, macros, grid, routing,
+  antenna, DRC, LVS (SRAMs as the kit's black boxes), parasitics, timing
+  (setup +0.998 ns, hold +0.120 ns over wide, narrow and shift at ss, tt and
+  ff), clocks (port skew 0.470 ns, clock slew 121 ps), electrical, power
+  (100.3 mW) and IR drop (0.056%), SDC checks and goals.
+- Project checks passed: floorplan, scan shift (all nine chains exactly their
+  stitched lengths), four-state reset, SRAM clock order at ss and ff, clock
+  gate rule, rate switch with SDF at ss and ff, hand-off views.
+- Open: the dsp_clk insertion (4.432 ns against 3.5) and skew (1.436 ns
+  against 0.6) of specification 6.6, measured by `make check-clock`, after
+  three tree designs (runs 07 and 09); listed in `signoff/pending`. The
+  SRAM timing is an estimate, since the macro has a typical-corner model
+  only (integration notes, section 4.3).
+
 ## Tools
 
 The project needs the machine's `signoff` command (its sign-off: only

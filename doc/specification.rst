@@ -461,7 +461,8 @@ the derate.
                         nand2_8
    Trunk                clkbuf_16       0.376 ns          0.290 ns
                         (clkbuf_4 to
-                        the free group)
+                        the free
+                        group)
    Pad buffers          two clkbuf_16   -                 0.530 ns
    Clock gate           sdlclkp_4       0.902 ns          -
    Head buffer          clkbuf_16       0.341 ns          0.370 ns

@@ -27,7 +27,8 @@ unit pictures ``11_placed_units.png`` and ``11_final_units.png`` (runs 06 and
    03   clock tree (misses  +2.184     0         +0.232  -         -      3,755,477
         3.5 ns / 0.6 ns)                                                  (core L)
    04   clock tree trials   +1.929     0         +0.171  -         -      3,755,477
-        (trial D, placement                                               (core L)
+        (trial D,                                                         (core L)
+        placement
         parasitics)
    05   routed, whole       +1.331     0         -0.009  0         0      3,755,477
         sign-off (tree D)                        (tt)                     (core L)

@@ -103,6 +103,9 @@ gave SIGNOFF PASS with the release bars (30 checks passed; frozen, rebuilt, leve
   three tree designs (runs 07 and 09); listed in `signoff/pending`. The
   SRAM timing is an estimate, since the macro has a typical-corner model
   only (integration notes, section 4.3).
+- Not shown: a rebuild from an empty build folder at the tag. It runs the ECO
+  round on 8 threads, where run 11's second ECO ran on 7, so its result can
+  differ in detail from the released layout; it was not run.
 
 ## Tools
 

@@ -19,13 +19,21 @@ lanes in their columns around their SRAM pairs, the front end at the inner
 corner, the FIR combine by the baseband pins on the left edge, the ring node
 at the top left and the LMS engine in the left leg.
 
-**Status: signed off, release 1.0.** `signoff run` gives SIGNOFF PASS on
-the layout of run 11 (`runs/11_release_run.rst`), the ECO round's database
-(flow variant eco), in wide, narrow and scan shift modes at ss, tt and ff.
-One project check is not met: the dsp_clk insertion (4.432 ns against
-3.5) and skew (1.436 ns against 0.6) of specification 6.6, which stand in
-`signoff/pending` after three tree designs. Sign-off's own clock checks
-(port skew 0.470 ns against 0.5, clock slew 121 ps against 150) pass.
+**Status: not signed off. Release 1.0 does not rebuild to SIGNOFF PASS.**
+`make signoff` from an empty build folder at commit 190da1c, on 8 threads
+pinned to cores 0 to 7, ended with SIGNOFF FAIL on the electrical class (25 of
+28 items passed): 52 pins over the slew limit in each of wide, narrow and
+shift at ss, worst ANTENNA_4799/DIODE at 1.518 ns against 1.5 ns, on one
+branch of the far-lane sample broadcast (a 1.39 mm net with 51 antenna
+diodes) that the ECO round did not name. Every other sign-off class passed
+(setup +0.985 ns, hold +0.121 ns, port skew 0.473 ns, clock slew 121 ps,
+DRC 0, LVS, IR 0.056%, power 100.26 mW). The layout of run 11
+(`runs/11_release_run.rst`), from which release 1.0 was stated as signed
+off, was assembled from two build folders on 8 and 7 threads and did pass.
+Release 1.0.1 fixes the cause and will state its own rebuild. One project
+check is not met in either: the dsp_clk insertion (4.425 ns against 3.5)
+and skew (1.426 ns against 0.6) of specification 6.6, which stand in
+`signoff/pending`.
 
 ## RTL freeze
 

@@ -333,6 +333,114 @@ for {set chain 0} {$chain < 9} {incr chain} {
 check {[dict size $chained] == [llength $scan_flops]} "every scan flop is in one chain ([dict size $chained] of [llength $scan_flops])"
 
 # ------------------------------------------------------------------------------
+# Far-lane sample registers
+# ------------------------------------------------------------------------------
+
+# Each far-lane register of the sample broadcast stands halfway between its
+# fan-in and its loads in lane 2: neither side may carry more than 60% of
+# the distance. Buffers on either side are traced through.
+proc is_repeater {inst} {
+    return [expr {[is_buffer $inst] || [string match *__inv_* [[$inst getMaster] getName]]}]
+}
+
+proc far_source {net} {
+    while {1} {
+        set source [$net getFirstOutput]
+        if {$source eq "NULL"} { return "" }
+        set inst [$source getInst]
+        if {![is_repeater $inst]} { return $source }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+proc far_loads {net skip} {
+    set found {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {SCD SCE}} continue
+            set inst [$iterm getInst]
+            if {$inst in $skip} continue
+            if {[is_repeater $inst]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+                }
+            } else {
+                lappend found $iterm
+            }
+        }
+    }
+    return $found
+}
+
+proc center {iterms} {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found px py
+        set x [expr {$x + $px}]
+        set y [expr {$y + $py}]
+    }
+    return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+set far_registers {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_fir_control/far_(data|address|write)} [$inst getName]] && [[$inst getMaster] isSequential]} {
+        lappend far_registers $inst
+    }
+}
+set far_bad {}
+set far_worst 0.0
+foreach register $far_registers {
+    set cone [list $register]
+    set sources {}
+    set queue [list $register]
+    while {[llength $queue]} {
+        set queue [lassign $queue inst]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {SCD SCE CLK}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set driver_inst [$driver getInst]
+            if {$driver_inst in $cone} continue
+            set private [expr {![[$driver_inst getMaster] isSequential]}]
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal] && [$load getInst] ni $cone} { set private 0 }
+            }
+            if {$private && [llength $cone] < 6} {
+                lappend cone $driver_inst
+                lappend queue $driver_inst
+            } else {
+                set source [far_source $net]
+                if {$source ne ""} { lappend sources $source }
+            }
+        }
+    }
+    set loads [far_loads [[$register findITerm Q] getNet] $cone]
+    if {![llength $sources] || ![llength $loads]} {
+        lappend far_bad "[$register getName] (no fan-in or loads)"
+        continue
+    }
+    lassign [center $sources] sx sy
+    lassign [center $loads] tx ty
+    lassign [center [list [$register findITerm Q]]] rx ry
+    set near [expr {abs($rx - $sx) + abs($ry - $sy)}]
+    set far  [expr {abs($tx - $rx) + abs($ty - $ry)}]
+    set share [expr {max($near, $far) / double($near + $far)}]
+    set far_worst [expr {max($far_worst, $share)}]
+    if {$share > 0.6} {
+        lappend far_bad [format "%s (%.0f um from fan-in, %.0f um to loads)" [$register getName] [um $near] [um $far]]
+    }
+}
+check {[llength $far_registers] == 41} "far-lane sample registers found ([llength $far_registers] of 41)"
+check {[llength $far_bad] == 0} [format "far-lane registers halfway to lane 2 (largest side %.0f%% of the distance, at most 60%%) %s" \
+    [expr {100.0 * $far_worst}] [lrange $far_bad 0 2]]
+
+# ------------------------------------------------------------------------------
 # Routing layers
 # ------------------------------------------------------------------------------
 

@@ -79,6 +79,7 @@ export GPL_KEEP_OVERFLOW      = 0
 
 export PRE_GLOBAL_PLACE_TCL   = $(MONDEGO_FLOW)/guides.tcl
 export POST_GLOBAL_PLACE_TCL  = $(MONDEGO_FLOW)/place.tcl
+export POST_RESIZE_TCL        = $(MONDEGO_FLOW)/wire_length.tcl
 export PRE_DETAIL_PLACE_TCL   = $(MONDEGO_FLOW)/legalize.tcl
 export SKIP_REPORT_METRICS    = 1
 

@@ -30,5 +30,6 @@ foreach inst [$block getInsts] {
     }
 }
 
+source $::env(MONDEGO_FLOW)/far_lane.tcl
 source $::env(MONDEGO_FLOW)/scan.tcl
 scan_stitch_chains

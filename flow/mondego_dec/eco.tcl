@@ -45,7 +45,32 @@ foreach corner {ss tt ff} {
 
 report_worst_slack -min -digits 3
 report_worst_slack -max -digits 3
-report_check_types -max_slew -max_capacitance -violators
+
+# Nets over a slew or capacitance limit, by name, from a report of the
+# violators. Clock nets are left to the tree.
+proc electrical_nets {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set report [sta::redirect_string_end]
+    puts $report
+    set nets {}
+    foreach line [split $report \n] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+) \(VIOLATED\)} $line -> name slack]} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} continue
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isSpecial]} continue
+        dict set nets [$net getName] $net
+    }
+    return $nets
+}
+
+# The list is taken here, on the extracted parasitics, since repair_design
+# judges every net that it changes by estimate (EST-0027) and so reports a
+# resized driver's long net as repaired (the rebuild at 190da1c kept a 1.39 mm
+# net 18 ps over the slew limit that way).
+set wire_nets [electrical_nets]
+puts "wire     [dict size $wire_nets] nets over a limit with extracted parasitics"
 
 # ------------------------------------------------------------------------------
 # Repair
@@ -92,31 +117,22 @@ set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__clkbuf_* */sky130_fd_sc_hd__clkd
 repair_design -slew_margin 10 -cap_margin 10
 report_check_types -max_slew -max_capacitance -violators
 
-# repair_design judges new wires by estimate (EST-0027) and so cannot see a
-# routed wire that is longer than its pins need. Nets still over a slew or
-# capacitance limit with their extracted parasitics are routed again here
-# (run 11: a lane net of 210 um between its pins routed over 1.5 mm). Their
-# diodes go, since they were placed for the old route and the antenna passes
-# below judge the new one. A net whose pins span more than 400 um, and in
-# the second round any net still over, gets a buffer halfway between its
-# driver and its loads. The global router keeps a net's old route unless
-# the net changes, so the driver is connected again to mark it. Clock nets
-# are left to the tree.
-sta::redirect_string_begin
-report_check_types -max_slew -max_capacitance -violators
-set electrical [sta::redirect_string_end]
-set wire_nets {}
-foreach line [split $electrical \n] {
-    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+) \(VIOLATED\)} $line -> name slack]} continue
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} continue
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isSpecial]} continue
-    dict set wire_nets [$net getName] $net
+# Nets still over a limit after repair_design, with those over before it,
+# are routed again (run 11: a lane net of 210 um between its pins routed
+# over 1.5 mm). Their diodes go, since they were placed for the old route and
+# the antenna passes below judge the new one. A net whose pins span more than
+# 400 um, and in the second round any net still over, gets a buffer halfway
+# between its driver and its loads. The global router keeps a net's old route
+# unless the net changes, so the driver is connected again to mark it.
+dict for {name net} [electrical_nets] {
+    dict set wire_nets $name $net
 }
 set long_buffers 0
 set removed_diodes 0
 dict for {name net} $wire_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    dict set wire_nets $name $net
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
     set loads {}

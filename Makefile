@@ -10,6 +10,10 @@ PDK_ROOT  ?= /opt/pdk
 NUM_CORES ?= 8
 CPU_SET   ?= 0-7
 
+# CI places without the timing-driven passes of global placement, which take
+# most of the stage. The setting is part of the placement stamp.
+PLACE_TIMING ?= 1
+
 BUILD   := build/flow
 STAMPS  := $(BUILD)/stamps
 VIEWS   := $(BUILD)/views
@@ -32,10 +36,11 @@ PLATFORM_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW
 
 # ORFS is driven in place, pinned to its own cores so that runs repeat
 ORFS     = taskset -c $(CPU_SET) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-           DESIGN_CONFIG=$(CURDIR)/$(CONFIG) WORK_HOME=$(CURDIR)/$(BUILD) NUM_CORES=$(NUM_CORES)
+           DESIGN_CONFIG=$(CURDIR)/$(CONFIG) WORK_HOME=$(CURDIR)/$(BUILD) NUM_CORES=$(NUM_CORES) \
+           $(if $(filter 0,$(PLACE_TIMING)),GPL_TIMING_DRIVEN=0)
 OPENROAD = taskset -c $(CPU_SET) openroad -no_init -threads $(NUM_CORES) -exit
 
-.PHONY: all synth floorplan place cts route final eco sram-views views views-bad check-floorplan early check-reset-x check-reset-x-bad \
+.PHONY: all synth floorplan place cts route final eco eco-check-bad flow-checks-bad sram-views views views-bad check-floorplan early check-reset-x check-reset-x-bad \
         check-scan check-scan-bad check-clock check-clock-bad judge-tree check-sram-order check-sram-order-bad check-gates check-gates-bad \
         sdf switch-sdf switch-sdf-bad signoff cases pictures cell-counts cell-counts-bad clean-flow FORCE
 all: place
@@ -73,11 +78,11 @@ MODE_SDC := $(filter-out $(FLOW_SDC),$(sort $(wildcard constraints/*.sdc)))
 
 synth_inputs     = $(sort $(wildcard rtl/*.v)) $(FLOW_SDC) $(SRAM_LIB) $(SRAM_LEF)
 floorplan_inputs = $(addprefix $(FLOW)/,pins.tcl floorplan.tcl scan.tcl macros.tcl tapcell.tcl pdn.tcl) $(STAMPS)/synth.sum
-place_inputs     = $(addprefix $(FLOW)/,guides.tcl corner.tcl banks.tcl place.tcl scan.tcl legalize.tcl checks.tcl picture.py) $(MODE_SDC) $(STAMPS)/floorplan.sum
+place_inputs     = $(addprefix $(FLOW)/,guides.tcl corner.tcl banks.tcl place.tcl far_lane.tcl wire_length.tcl scan.tcl legalize.tcl checks.tcl picture.py) $(MODE_SDC) $(STAMPS)/floorplan.sum
 cts_inputs       = $(addprefix $(FLOW)/,clock.tcl tree.tcl legalize.tcl) $(STAMPS)/place.sum
 route_inputs     = $(addprefix $(FLOW)/,route.tcl antenna.tcl hold.tcl legalize.tcl) $(STAMPS)/cts.sum
 final_inputs     = $(FLOW)/final.tcl $(STAMPS)/route.sum
-eco_inputs       = $(addprefix $(FLOW)/,eco.tcl extract.tcl hold.tcl legalize.tcl) $(STAMPS)/final.sum
+eco_inputs       = $(addprefix $(FLOW)/,eco.tcl eco_check.tcl eco_check.sh extract.tcl hold.tcl legalize.tcl) $(STAMPS)/final.sum
 
 synth_section     = Floorplan
 floorplan_section = Placement
@@ -86,6 +91,8 @@ cts_section       = Routing
 route_section     = Final
 final_section     = END
 eco_section       = END
+
+place_settings   = $(if $(filter 0,$(PLACE_TIMING)),PLACE_TIMING=0)
 
 synth_result     = $(RESULTS)/1_synth.odb
 floorplan_result = $(RESULTS)/2_floorplan.odb
@@ -97,7 +104,7 @@ eco_result       = $(BUILD)/results/sky130hd/mondego_dec/eco/6_final.gds
 
 $(STAMPS)/%.sum: FORCE | sram-views
 	@mkdir -p $(@D)
-	@new=$@.$$$$; { sha256sum $($*_inputs); awk '/^# $($*_section)$$/{exit} {print}' $(CONFIG); } | sha256sum > $$new; \
+	@new=$@.$$$$; { sha256sum $($*_inputs); awk '/^# $($*_section)$$/{exit} {print}' $(CONFIG); $(if $($*_settings),echo "$($*_settings)";) } | sha256sum > $$new; \
 	if [ -f $($*_result) ] && cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # A stage's stamp hashes the stamp of the stage before, which must be done first
@@ -175,6 +182,12 @@ eco:       $(STAMPS)/eco.done
 ECO_PARASITICS := $(BUILD)/eco
 RCX_RULES_KIT  := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 
+# The round fails if any pin is still over a slew, capacitance or fanout
+# limit on its result, extracted at each corner in a session of its own.
+ECO_CHECK = MONDEGO_PARASITICS=$(ECO_PARASITICS) MONDEGO_RULES=$(RCX_RULES_KIT) MONDEGO_SRAM_LIB=$(SRAM_LIB) \
+            MONDEGO_SDC=$(CURDIR)/constraints/mondego_dec_flow.sdc MONDEGO_FLOW=$(FLOW) OPENROAD="$(OPENROAD)" \
+            bash $(FLOW)/eco_check.sh
+
 $(STAMPS)/eco.done: $(STAMPS)/eco.sum $(STAMPS)/final.done
 	@mkdir -p $(ECO_PARASITICS) $(BUILD)/results/sky130hd/mondego_dec/eco $(REPORTS)
 	for corner in ss tt ff; do \
@@ -187,10 +200,16 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sum $(STAMPS)/final.done
 	MONDEGO_SPEF_SS=$(ECO_PARASITICS)/ss.spef MONDEGO_SPEF_TT=$(ECO_PARASITICS)/tt.spef MONDEGO_SPEF_FF=$(ECO_PARASITICS)/ff.spef \
 	    $(OPENROAD) $(FLOW)/eco.tcl > $(REPORTS)/eco.log 2>&1
 	grep -q "^ECO round: done" $(REPORTS)/eco.log
+	$(ECO_CHECK) $(BUILD)/results/sky130hd/mondego_dec/eco/6_1_fill.odb final
 	cp $(RESULTS)/6_final.sdc $(BUILD)/results/sky130hd/mondego_dec/eco/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_report
 	$(ORFS) FLOW_VARIANT=eco do-gds
 	touch $@
+
+# The routed database before the round must fail the same check
+eco-check-bad: $(STAMPS)/final.done
+	@mkdir -p $(ECO_PARASITICS)
+	! $(ECO_CHECK) $(RESULTS)/6_final.odb routed
 
 # ------------------------------------------------------------------------------
 # Pictures
@@ -247,6 +266,39 @@ check-floorplan: $(STAMPS)/place.done
 # Constraints and taps of the placed design, as sign-off reads them
 early: $(STAMPS)/place.done
 	signoff run signoff/mondego_dec.toml --early $(RESULTS)/3_place.odb
+
+# Each check of CI fails on a faulty copy of its input: a mode SDC with a
+# line that matches nothing and a database with an SRAM in the notch or a
+# cell off its supply (the placement checks), tap cells missing from a
+# corner of the L (signoff --early), and a chain one flop short (the
+# floorplan check). Run by hand, not in CI.
+FLOW_BAD := build/flow_bad
+CHECKS_ENV = MONDEGO_REPORTS=$(FLOW_BAD) MONDEGO_SRAM_LIB=$(SRAM_LIB) PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd MONDEGO_FLOW=$(FLOW)
+
+$(FLOW_BAD)/%/3_place.odb: $(STAMPS)/place.done tests/flow_checks/bad_inputs.tcl
+	@mkdir -p $(@D)
+	BAD_KIND=$* BAD_DATABASE=$(RESULTS)/3_place.odb BAD_OUTPUT=$@ $(OPENROAD) tests/flow_checks/bad_inputs.tcl > $(@D)/bad_input.log 2>&1
+	grep "^bad input" $(@D)/bad_input.log
+
+flow-checks-bad: $(foreach kind,macro supply taps chain,$(FLOW_BAD)/$(kind)/3_place.odb)
+	cp constraints/mondego_dec_wide.sdc $(FLOW_BAD)/mondego_dec_wide.sdc
+	echo 'set_false_path -to [get_pins u_fir_control/no_such_register/D]' >> $(FLOW_BAD)/mondego_dec_wide.sdc
+	! MONDEGO_MODE=wide MONDEGO_RESULTS=$(RESULTS) MONDEGO_SDC_FILE=$(FLOW_BAD)/mondego_dec_wide.sdc $(CHECKS_ENV) \
+	    $(OPENROAD) $(FLOW)/checks.tcl > $(FLOW_BAD)/checks_sdc.log 2>&1
+	grep -m 3 "^FAIL" $(FLOW_BAD)/checks_sdc.log
+	grep -q "^FAIL: mondego_dec_wide.sdc: .*no_such_register" $(FLOW_BAD)/checks_sdc.log
+	for kind in macro supply; do \
+	    ! MONDEGO_MODE=flow MONDEGO_RESULTS=$(FLOW_BAD)/$$kind $(CHECKS_ENV) \
+	        $(OPENROAD) $(FLOW)/checks.tcl > $(FLOW_BAD)/checks_$$kind.log 2>&1 || exit 1; \
+	    grep -m 3 "^FAIL" $(FLOW_BAD)/checks_$$kind.log; \
+	done
+	grep -q "^FAIL: macro .* in the notch" $(FLOW_BAD)/checks_macro.log
+	grep -q "^FAIL: supply pin .*VPWR" $(FLOW_BAD)/checks_supply.log
+	! signoff run signoff/mondego_dec.toml --early $(FLOW_BAD)/taps/3_place.odb > $(FLOW_BAD)/early_taps.log 2>&1
+	grep -E "FAIL|SIGNOFF" $(FLOW_BAD)/early_taps.log | head -n 5
+	! CHECK_DATABASE=$(FLOW_BAD)/chain/3_place.odb CHECK_CONFIG=$(CONFIG) $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_BAD)/floorplan_chain.log 2>&1
+	grep "^FAIL" $(FLOW_BAD)/floorplan_chain.log
+	grep -q "^FAIL  every scan flop is in one chain" $(FLOW_BAD)/floorplan_chain.log
 
 # Four-state simulation: no control output is unknown after reset. The
 # second target must fail, since it never applies the dsp reset.

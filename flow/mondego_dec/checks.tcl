@@ -24,13 +24,17 @@ set block [ord::get_db_block]
 # ------------------------------------------------------------------------------
 
 # Every name in the SDC must match, and every endpoint must be timed
+set sdc_file [expr {[info exists ::env(MONDEGO_SDC_FILE)] ? $::env(MONDEGO_SDC_FILE) : "constraints/mondego_dec_$mode.sdc"}]
 sta::redirect_string_begin
-read_sdc constraints/mondego_dec_$mode.sdc
+set sdc_status [catch {read_sdc $sdc_file} sdc_error]
 set sdc_messages [sta::redirect_string_end]
 puts $sdc_messages
+if {$sdc_status} {
+    fail "[file tail $sdc_file]: $sdc_error"
+}
 foreach line [split $sdc_messages "\n"] {
     if {[regexp {not found|no valid objects|matches nothing} $line]} {
-        fail "mondego_dec_$mode.sdc: $line"
+        fail "[file tail $sdc_file]: $line"
     }
 }
 
@@ -69,6 +73,43 @@ close $channel
 # Macros and supplies, once
 # ------------------------------------------------------------------------------
 
+# A box lies inside the die polygon when its corners do and no corner of the
+# polygon lies inside it. The die box alone would pass a macro in the notch.
+proc polygon_points {} {
+    set points {}
+    set vector [[ord::get_db_block] getDieAreaPolygon]
+    set vector [$vector getPoints]
+    for {set i 0} {$i < [$vector size]} {incr i} {
+        lappend points [[$vector get $i] getX] [[$vector get $i] getY]
+    }
+    return $points
+}
+
+proc point_inside {points x y} {
+    set inside 0
+    foreach {x0 y0} $points {x1 y1} [concat [lrange $points 2 end] [lrange $points 0 1]] {
+        if {($y0 > $y) != ($y1 > $y) && $x < $x0 + double($x1 - $x0) * ($y - $y0) / ($y1 - $y0)} {
+            set inside [expr {!$inside}]
+        }
+    }
+    return $inside
+}
+
+proc box_inside_die {box} {
+    set points [polygon_points]
+    set x0 [expr {[$box xMin] + 1}]
+    set y0 [expr {[$box yMin] + 1}]
+    set x1 [expr {[$box xMax] - 1}]
+    set y1 [expr {[$box yMax] - 1}]
+    foreach {x y} [list $x0 $y0 $x1 $y0 $x1 $y1 $x0 $y1] {
+        if {![point_inside $points $x $y]} { return 0 }
+    }
+    foreach {x y} $points {
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { return 0 }
+    }
+    return 1
+}
+
 if {$mode eq "flow"} {
     set die [$block getDieArea]
     set grid [[[ord::get_db] getTech] getManufacturingGrid]
@@ -89,6 +130,8 @@ if {$mode eq "flow"} {
         }
         if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
             fail "macro $name lies outside the die"
+        } elseif {![box_inside_die $box]} {
+            fail "macro $name lies outside the die outline (in the notch)"
         }
         foreach other $macros {
             set other_box [$other getBBox]

@@ -2,6 +2,13 @@
 # guides.tcl : unit regions that guide global placement
 # ==============================================================================
 
+# The flow removes synthesis buffers only ahead of timing-driven placement.
+# CI places without it, and its buffer trees then pulled nets 30% longer
+# and overflowed global routing, so they are removed here as well.
+if {!$::env(GPL_TIMING_DRIVEN)} {
+    remove_buffers
+}
+
 source $::env(MONDEGO_FLOW)/corner.tcl
 
 # Each region holds one unit group of the floorplan. Boxes are in um and are

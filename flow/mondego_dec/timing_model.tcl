@@ -46,9 +46,18 @@ set pin     ""
 set edge    ""
 set skip    0
 set dropped 0
+set lowest  ""
+set in_values 0
 foreach line $lines {
     if {$skip} {
         if {[regexp {^        \}} $line]} { set skip 0 }
+        if {[string match *values(* $line]} { set in_values 1 }
+        if {$in_values && $table in {cell_rise cell_fall}} {
+            foreach value [regexp -all -inline -- {-?[0-9]+\.[0-9]+(?:e-?[0-9]+)?} $line] {
+                if {$lowest eq "" || $value < $lowest} { set lowest $value }
+            }
+        }
+        if {[string match *)* $line]} { set in_values 0 }
         continue
     }
     regexp {^    pin\("([^"]+)"\)} $line -> pin
@@ -67,4 +76,4 @@ foreach line $lines {
 set stream [open $::env(MONDEGO_LIBERTY) w]
 puts -nonewline $stream [join $kept \n]
 close $stream
-puts "Forwarded clock: $dropped bb_clk tables of the other transition deleted"
+puts "Forwarded clock: $dropped bb_clk tables of the other transition deleted, lowest delay in them $lowest ns"

@@ -2,9 +2,9 @@
 .. 04_clock_order.rst : clock muxes, SRAM leaves and the flow's bb_clk
 .. ============================================================================
 
-=====================================================
+======================================================
 Run 04: clock muxes, SRAM leaves and the flow's bb_clk
-=====================================================
+======================================================
 
 The clock stage was rerun on a new placement (``make place`` and ``make cts``
 on 4 to 8 pinned cores, 2.5 to 6 min a tree) after three changes, with four

@@ -2,9 +2,9 @@
 .. 07_tree_by_hand.rst : dsp_clk tree built by location, placement trials
 .. ============================================================================
 
-=======================================================
+========================================================
 Run 07: dsp_clk tree built by location, placement trials
-=======================================================
+========================================================
 
 Run 06 left the tree builder's four levels of about 0.45 ns below a trunk and
 a clock gate, and missed insertion (4.31 ns), skew (0.815 ns) and the SRAM

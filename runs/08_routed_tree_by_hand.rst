@@ -2,9 +2,9 @@
 .. 08_routed_tree_by_hand.rst : routed layout of the hand-built tree
 .. ============================================================================
 
-===================================================
+====================================================
 Run 08: routed layout of the hand-built dsp_clk tree
-===================================================
+====================================================
 
 ``make eco`` ran from an empty build folder on 8 pinned cores with the unit
 regions of placement (front end, combine, ring node and one region per

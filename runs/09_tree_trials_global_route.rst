@@ -2,9 +2,9 @@
 .. 09_tree_trials_global_route.rst : tree trials on global-route parasitics
 .. ============================================================================
 
-==============================================================
+=================================================================
 Run 09: tree trials on global-route parasitics, and the ECO round
-==============================================================
+=================================================================
 
 Run 08 judged its tree on placement parasitics (4.08 ns of insertion) and
 routed it to 5.12 ns. This run judged each tree on run 08's placed database
@@ -49,7 +49,7 @@ test mux. The first row is run 08's own clock stage, judged the same way.
           buffering every 250 um (met1 to
           met4)
    T7     T5 with a ring_clk chain to the     4.341      1.311   4.139   362        not
-          rate mux controller (met1 to                                         counted
+          rate mux controller (met1 to                                              counted
           met4)
    =====  ==================================  =========  ======  ======  =========  ===========
 

@@ -76,9 +76,10 @@ PASS (29 checks passed; frozen, rebuilt, levels, faults and record not
 applicable), and ``signoff run --release`` at commit a5cbedc gave
 SIGNOFF PASS with the release bars (30 checks passed; frozen, rebuilt, levels and faults not applicable).
 
-A rebuild from an empty build folder at the tag runs the ECO round on 8
-threads, where this run's second round ran on 7, so its ECO result can
-differ in detail from the one signed off here; such a rebuild was not run.
+A rebuild from an empty build folder at commit 190da1c (release 1.0) was
+run later as run 12 and failed sign-off on the electrical class: a far-lane
+broadcast net that this run's second round passed by chance stayed 18 ps
+over the slew limit there.
 
 Excerpt of ``signoff run --release`` at commit a5cbedc (one line a check):
 
@@ -164,7 +165,9 @@ Own checks
    make switch-sdf        four switches each way, seed 1: recovery at most      pass
                           1,647 cycles; shortest phase 6.525 ns at ss,
                           6.612 ns at ff
-   make views             @VIEWS@
+   make views             GDS, abstract LEF, both netlists, SPEF at ss, tt      pass
+                          and ff, nine Liberty models and three mode SDCs
+                          written, each read back by the views checks
    =====================  ====================================================  ======
 
 The clock report's skew runs from the front end's earliest register

@@ -128,3 +128,59 @@ the plan as first written.
      - medium
      - Read-data registers no later than the macro pin. Input registers no earlier, with their minimum arrival checked against the pin plus a hold margin at ss and ff.
      - ``make check-sram-order`` checks all three rules; the input rule fails by up to 0.27 ns in run 06 (open)
+
+3 Review of the four-stage dsp_clk tree
+=======================================
+
+The tree of section 6.6 of the specification (four stages below the test
+mux, cloned clock gates, the SRAM rules of section 6.5) was reviewed before
+it was built by a reviewer who read only the requirements and the
+specification. The reviewer worked the cases through with the kit's Liberty,
+carrying each stage's slew into the next. The findings are listed in the next
+table. Where the fix is marked open, it is taken into the plan on trees
+judged on the placed database (``make judge-tree``) before the tree is built.
+
+.. list-table:: Review of the four-stage tree
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - K1
+     - A lane 2 register from the clk_a pin at ss in wide mode takes 3.62 ns on placement estimates and 3.92 to 4.02 ns routed, against 3.5 ns. The test mux drives about ten trunk buffers (0.50 ns, not 0.35), the 1.3 mm trunk is 0.61 ns at 0.2 fF/um, and the slow edges out of the trunk and the gate clone make the leaf 0.55 ns, not 0.37.
+     - high
+     - Open. Stage delays are estimated with the slew carried from stage to stage and one wire ratio. A clone drives at most three leaves, a head up to six clones, the lane trunks are paralleled and the root load is split. The reviewer's estimate with these is 3.08 ns placed and 3.38 to 3.48 ns routed, which leaves too little margin, so the structure is chosen on judged trees.
+     - ``make judge-tree`` on the placed database, then ``make check-clock`` on the routed database in wide and narrow
+   * - K2
+     - The earliest sink (a front end register 0.2 mm from the root) comes 0.51 ns ahead of the latest on placement estimates. Only a clkbuf_2 in the gate's place closes it, at 1.0 ns of slew, and routing adds 0.3 to 0.4 ns mostly to the long branches, so the balance made before routing does not hold.
+     - high
+     - Open. Short branches take a clock delay cell (clkdlybuf4s25_1 or clkdlybuf4s50_1) in the trunk's place, clock nets are held to 0.6 ns of slew at ss, and the balance is made on global-route parasitics and read again after detailed routing.
+     - ``make judge-tree``, ``make check-clock`` skew in wide, narrow and shift, sign-off clock slew
+   * - K3
+     - One macro's two clock pin leaves and its 83 to 119 port registers need seven or eight leaves, and a clone drives at most five.
+     - medium
+     - Each SRAM port gets a clone of its own: the pin leaf and at most four register leaves.
+     - The clock script's leaf count by clone, ``make check-sram-order`` at ss and ff
+   * - K4
+     - The macro's Liberty limits addr0, wmask0 and addr1 to 0.04 ns of slew, which no kit driver meets, so the register outputs fail it.
+     - medium
+     - None in the tree. The flow and sign-off use a run-time copy of the Liberty without that limit, the SDC bounds the pins at 1.5 ns, and the sign-off configuration names them with that reason.
+     - Sign-off electrical and macros checks
+   * - K5
+     - bb_clk hangs on a tree net and its chip load is outside the balance.
+     - low
+     - Already built so: bb_clk has a buffer at its pin, fed from the input or output net of the ungated leaf nearest the baseband pins. The plan now says so and counts that buffer in the balance.
+     - Sign-off port budgets of bb_i, bb_q and bb_valid, ``make switch-sdf`` phase at bb_clk
+   * - K6
+     - The middle of lane 2's lower half and of a bank's clone fall inside a macro.
+     - low
+     - Already built so: every tree buffer is moved out of the macros and the notch to the nearest edge before legalisation. The head wires are estimated from the moved places.
+     - Placement legality in the clock stage
+   * - K7
+     - Section 9.3 takes 0.6 ns of clock-to-output where sdfxtp_1 gives 0.73 to 0.84 ns at ss; 635 registers are in no branch; the shift insertion is a placed figure; in shift every clone is open, so the SRAMs are written while the chains shift.
+     - low
+     - The budgets of 9.3 keep their margins with 0.84 ns. The 635 registers are on ring_clk (504) or on the source clocks above the test mux (mux flops). The shift figure is restated as placed. SRAM contents are not kept across scan, and the integration notes (section 5) say that the coefficient banks must be loaded again after a scan test.
+     - ``make check-clock`` in shift, ``test=scan``

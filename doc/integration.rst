@@ -163,7 +163,10 @@ scan_out[8:0]. scan_in[7:0] and scan_out[7:0] are the eight dsp_clk chains,
 and scan_in[8] and scan_out[8] the ring_clk chain. The test procedure raises
 scan_mode first, loads the chains, and ends with a dsp reset or a full load
 after scan_mode falls, because a clock phase at scan entry or exit can be
-short. mod_tune holds its value while scan_mode is 1.
+short. mod_tune holds its value while scan_mode is 1. The clock gates are open
+while scan_en is 1 and the SRAM enables come from scanned registers, so the
+coefficient banks are written while the chains shift and must be loaded again
+after a scan test.
 
 6 Views
 =======

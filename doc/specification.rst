@@ -392,21 +392,44 @@ reset follows.
 6.4 Clock gates
 ---------------
 
-The lane and LMS clocks pass through ``sky130_fd_sc_hd__sdlclkp_1`` gates with
+The lane and LMS clocks pass through ``sky130_fd_sc_hd__sdlclkp`` gates with
 the test enable on scan_en. A lane gate is open while the datapath runs, while
 the dsp reset is asserted, and for a ring access to its coefficient bank. The
-LMS gate is open while the datapath runs and during the dsp reset.
+LMS gate is open while the datapath runs and during the dsp reset. Each gate of
+the RTL is cloned in the clock tree, one clone for each part of its branch
+(section 6.6). The clones of a gate share its enable net, so they open and
+close on the same edge, and the rule above holds for each of them.
 
 6.5 SRAM clock order
 --------------------
 
-The macro's Liberty has no hold arc on its inputs and gives read data on the
-falling edge, and its model turns dout invalid 1 ns after the next rising
-edge. Each read-data register of a bank is therefore clocked no later than
-the macro's clock pin. Each input register (address, data, enables, mask) is
-clocked no earlier than that pin, and the earliest arrival of every macro
-input after the pin's edge must be at least 0.1 ns at ss and at ff. A project
-check reads both after the clock tree.
+The macro has a typical view only. Its Liberty gives a hold time of -0.056 ns
+on the inputs and read data from the falling edge (0.339 ns at the least),
+and its model registers the inputs on the rising edge, drives dout 3 ns after
+the falling edge and turns it invalid 1 ns after the next rising edge. Two
+rules follow, at ss and at ff, with the 5% derates and with the spread of the
+clock path that both ends share given back.
+
+- Inputs: the earliest arrival of every macro input (address, data,
+  enables, mask) must come at least 0.1 ns after the latest edge at the
+  macro's clock pin. An input register launches its output after its
+  clock-to-output time (0.22 ns for sdfxtp_1 at ff with 5 fF, 0.69 ns at
+  ss), so its clock may come up to about 0.1 ns ahead of the pin at ff, and
+  no stage is needed between the pin and the input registers.
+- Read data: each read-data register must be clocked no later than 0.8 ns
+  after the earliest edge at the pin, which keeps 0.2 ns of the model's
+  1 ns for the register's hold time and margin. Setup to the register has
+  about 3.6 ns in wide mode (6.67 ns from the falling edge, less the
+  model's 3 ns), so the register may equally come before the pin.
+
+The tree of section 6.6 puts each SRAM port's clock pin and its read-data and
+input registers on leaves of the port's own gate clone. The pin's leaf drives
+only that clock pin and is the lightest leaf of the clone, so it comes first,
+and the input and read-data leaves follow within the ordinary spread of
+sibling leaves. A project check reads both rules after the clock tree.
+Releases up to 1.0.1 were built and checked to earlier, stricter rules
+(read-data registers no later than the pin, input registers no earlier, and
+the input rule above), which imply these.
 
 6.6 Clock tree
 --------------
@@ -415,41 +438,125 @@ The dsp_clk tree is built by the project's clock script on the placed design,
 by location. The tree builder builds only the ring_clk tree. Each clock port
 drives one clkbuf_16 at its pin, so that no mux gate or flop hangs on a port
 net, and scan_clk, which enters 1.1 mm from the test mux, gets a second
-buffer beside the mux. The tree has the same five levels below the test mux
-in every branch. The stages of a lane branch are given below with their
-delays at ss in wide mode, estimated on placement parasitics with the 5% late
-derate.
+buffer beside the mux.
 
-.. table:: Stages from the clk_a pin to a lane register
+Every branch has the same four stages below the test mux: a trunk buffer
+beside the root, a head buffer at the middle of its part of the branch, a
+clock gate clone (or, in an ungated branch, a clock buffer in its place) at
+the middle of its leaves, and a leaf over its registers. A branch is one
+half of a lane, the LMS engine, or a group of at most 320 ungated registers
+split by location. The branch sizes follow from the fanout of each stage.
 
-   ===================  ==================  ===========================  =========
-   Stage                Cell                Load                         Delay
-   ===================  ==================  ===========================  =========
-   Port buffer          clkbuf_16           rate mux gate and mux flops  0.35 ns
-   Rate mux             nand2_4, nand2_4    test mux gate                0.27 ns
-   Test mux             nand2_4, nand2_8    seven trunk buffers          0.32 ns
-   Trunk                clkbuf_16           up to 1.4 mm of wire         0.55 ns
-   Clock gate           sdlclkp_4           the head buffer              0.45 ns
-   Head buffer          clkbuf_16           up to ten top buffers        0.35 ns
-   Top                  clkbuf_16           three mid buffers            0.40 ns
-   Mid                  clkbuf_16           five leaf buffers            0.42 ns
-   Leaf                 clkbuf_16           up to 20 registers           0.35 ns
-   Sum                                                                   3.46 ns
-   ===================  ==================  ===========================  =========
+.. table:: Stages below the test mux
 
-The sum lies under the 3.5 ns bound, but a stage's delay grows with the
-spread of its loads, and the slowest paths through tops and mids with the
-longest wires add 0.3 to 0.5 ns. The bound is therefore missed (runs 07 and
-08).
+   ============  ===============  ======================================  ================
+   Stage         Cell             Loads                                   Span
+   ============  ===============  ======================================  ================
+   Trunk         clkbuf_16        the heads of one branch                 root to branch
+   Head          clkbuf_16        at most 6 gate clones                   450 um half
+                                                                          perimeter
+   Gate clone    sdlclkp_4        at most 3 leaves                        300 um half
+   (or buffer)   (clkbuf_4)                                               perimeter
+   Leaf          clkbuf_16        at most 20 registers, or one macro's    300 um half
+                                  clock pins                              perimeter
+   ============  ===============  ======================================  ================
 
-The next table gives the stages as built and measured in run 11, on the
-signed-off database with its extracted parasitics at ss in wide mode, from
-the clock report of ``make check-clock`` (the path to its latest sink, a
-lane 2 SRAM input register, and to its earliest, a front end register).
-Each delay holds the stage's cell and the wire to the next stage, without
-the derate.
+A lane (640 registers and four macro clock pins, 429 of them in the MAC
+channel and 211 beside the banks) is split into an upper and a lower half at
+the middle of the channel, each with one head over six to eight gate clones,
+16 register leaves and the two clock pin leaves of its macro.
+The LMS engine (551 registers) has two heads. The ungated registers (front
+end 883, FIR combine 276, FIR control 219, register file 144 and the resets)
+form groups of at most 320, each with its own head.
 
-.. table:: Stages as measured in run 11 (ss, wide)
+The next table gives the stages from the clk_a pin to the latest sink, a lane
+2 register, at ss in wide mode, without the derate. The port buffer and the
+muxes are as measured in run 11 (below), where the test mux also drove seven
+trunk buffers. The trunk and the head are given as run 11 measured its trunk
+(1.4 mm to one load) and its top buffers (three loads within 450 um), plus
+the second head on the trunk. The gate clone and the leaf come from the
+kit's Liberty at their load, with the slew carried from the stage before.
+
+.. table:: Planned stages from the clk_a pin to the latest sink (ss, wide)
+
+   ===================  ==============  ====================================  =========
+   Stage                Cell            Load and wire                         Delay
+   ===================  ==============  ====================================  =========
+   Port buffer          clkbuf_16       rate mux gate and mux flops           0.357 ns
+   Rate mux             two nand2_4     test mux gate                         0.295 ns
+   Test mux             nand2_4,        seven trunk buffers                   0.352 ns
+                        nand2_8
+   Trunk                clkbuf_16       1.3 mm to lane 2, two heads           0.400 ns
+   Head                 clkbuf_16       up to six gate clones within 450 um   0.480 ns
+   Gate clone           sdlclkp_4       three leaves, about 0.075 pF          0.620 ns
+   Leaf                 clkbuf_16       20 registers within 300 um, 0.37 ns   0.470 ns
+                                        of input slew
+   Sum                                                                        2.974 ns
+   ===================  ==============  ====================================  =========
+
+With every stage taken from the Liberty at its lumped load, as the review of
+this plan did, the trunk (two clkbuf_16 in parallel, 0.46 ns) and the head
+(0.56 ns) are slower and the sum is 3.11 ns. Routing added 0.3 to 0.4 ns to
+the placement estimate of the latest sink in runs 08 to 11, so the routed
+insertion is planned at 3.3 to 3.5 ns against the 3.5 ns bound, with little
+margin. The first draft of this plan (five leaves on a clone, four clones on
+a head) was estimated at 2.97 ns with the leaf at run 11's 0.37 ns, and its
+review (design review, section 3, K1 and K2) found 3.62 ns once the slew out
+of the gate clone was carried into the leaf. The cells, fanouts and the
+balance are therefore chosen on trees judged on the placed database with
+global-route parasitics (``make judge-tree``) before a tree is built, and a
+structure whose judged insertion does not stay under about 3.1 ns is not
+routed. In narrow mode the path is the same from the clk_b pin. In shift mode
+scan_clk passes its port buffer and the buffer beside the test mux (0.34 to
+0.39 ns more than clk_a), so its insertion is about 3.3 ns on placement
+estimates, which no bound limits.
+
+The earliest sink is a front end register 0.2 mm from the root. With the
+same cells its branch comes about 0.5 ns ahead of the latest. A short branch
+therefore takes a clock delay cell (clkdlybuf4s25_1 or clkdlybuf4s50_1, 0.67
+or 0.99 ns at ss with about 0.3 ns of slew) in its trunk's place, and the
+cell in the gate's place of each ungated branch (clkbuf_4, 8 or 16) is then
+chosen to bring the branch's middle closest to the latest one. No clock net
+has more than 0.6 ns of slew at ss. Routing adds most to the long branches,
+so the balance is made on global-route parasitics in the clock stage and
+read again on the routed database. The planned skew is the leaf spread of
+one clone (0.14 ns in run 11) and the head spread (0.2 ns), 0.34 ns against
+the 0.6 ns bound.
+
+A gate clone stands beside its leaves and the head carries the distance, so
+the gate drives about 0.075 pF (0.62 ns). In run 11 one gate stood at the
+registers that drive its enable and drove a long wire to its head buffer
+(0.90 ns). The enable net runs to the twelve to sixteen clones of its gate as
+a data net with a whole period.
+
+Each SRAM port has a clone of its own, and two beside each other for a
+coefficient bank's port 0 (74 registers). The port's clock pin gets a leaf of
+its own, and the port's input and read-data registers the other leaves of the
+same clone or clones (section 6.5). The shared clone output is where the two clock paths
+part, so only the two leaf stages differ between a pin and its registers.
+
+bb_clk has a clock buffer at its pin, fed from the input or the output net of
+the ungated leaf nearest the baseband pins, whichever brings it nearer the
+middle of the tree, and that buffer counts in the balance. Every tree buffer
+is moved out of the macros and the notch to the nearest edge before
+legalisation.
+The budget of 0.667 ns between the 6.67 ns half period and the 6.0 ns phase
+bound is met with margin, because the tree's buffers have nearly equal rise
+and fall delays and the two NAND stages of each mux cancel part of each
+other's distortion. With four stages below the test mux instead of up to
+seven, the distortion is smaller than in run 11 (6.525 ns at ss).
+
+Clock nets may use met1 to met4. A clkbuf_16 gives 150 ps of slew at tt with
+about 130 fF, and the heads and clones stay under 0.16 pF. The trunk wires and
+the scan_clk wire are routed at twice the width and spacing on met3 and met4.
+
+The tree of releases 1.0 and 1.0.1 had ten stages from the clk_a pin to its
+latest sink, with a head, a top, a mid and, below a bank mid, a macro leaf
+and an input leaf, and missed the bounds (4.432 ns and 1.436 ns in run 11).
+Its stages as measured in run 11 are given next, on the signed-off database
+with its extracted parasitics at ss in wide mode.
+
+.. table:: Stages of the previous tree as measured in run 11 (ss, wide)
 
    ===================  ==============  ================  ===============
    Stage                Cell            To the latest     To the earliest
@@ -460,9 +567,6 @@ the derate.
    Test mux             nand2_4,        0.352 ns          0.352 ns
                         nand2_8
    Trunk                clkbuf_16       0.376 ns          0.290 ns
-                        (clkbuf_4 to
-                        the free
-                        group)
    Pad buffers          two clkbuf_16   -                 0.530 ns
    Clock gate           sdlclkp_4       0.902 ns          -
    Head buffer          clkbuf_16       0.341 ns          0.370 ns
@@ -472,58 +576,6 @@ the derate.
    Leaf (input leaf)    clkbuf_16       0.368 ns          0.231 ns
    Sum                                  4.432 ns          2.996 ns
    ===================  ==============  ================  ===============
-
-Against the plan, the clock gate (0.90 ns for 0.45) and the bank mid that
-drives the macro leaf and the read-data registers (0.65 ns for 0.42) cost
-most, and the SRAM input registers sit two stages below a mid by design
-(section 6.5). The ungated groups are padded with two buffers towards the
-gated branches and still arrive 1.4 ns earlier, which is the skew that the
-clock report measures. A level fewer would meet it, but a clkbuf_16 cannot drive a lane's
-mids from one point and the clock gate cannot drive more than a few loads.
-
-Each branch is one clock gate (three lanes, the LMS engine) or one group of
-ungated registers of at most 700, split by location. The trunk buffers sit
-beside the root. A branch's head (its clock gate followed by a clkbuf_16
-head buffer, or a clkbuf_16 alone for an ungated group) and its top buffers
-stand at the middle of its mids, each top
-over at most three mids within 450 um. Mids stand at the middle of at most
-five leaves within 450 um, and leaves at the middle of at most 20 registers
-within a half perimeter of 300 um. A group whose box overlaps a macro is
-split further, so that no clock net has to be routed round a macro. Clock
-nets may use met1 to met4: held to met3 and met4 they were detoured out of
-the 120 um channels between the lane macros. A clkbuf_16 gives 150 ps at tt with about
-130 fF. A leaf of 20 registers (36 fF of pins) and up to 300 um of wire
-(65 fF at the script's 0.215 fF/um) stays near 100 fF, which leaves margin
-for routing. The trunk wires and the scan_clk wire are routed at twice the
-width and spacing on met3 and met4.
-
-Each SRAM port (clk0 with its port-0 registers, clk1 with its port-1
-registers) has its own group. The input registers and the read-data
-registers are packed beside their pins before global placement. The port-1
-input pins lie on three edges of the macro (addr1[0] on the top, addr1[1:3]
-and csb1 on the right, addr1[4:7] on the bottom), so one leaf over all of
-them carried 0.49 pF in run 08. A bank mid drives a macro leaf at the clock
-pin. The macro leaf drives the pin and the input leaves, each over the input
-registers within 150 um (at most 23), so that the input registers are
-clocked one stage after the pin; each input leaf takes the strongest clock
-buffer that keeps its earliest register 0.25 ns or more after the pin at ss
-on placement parasitics. The read-data registers hang straight on mid
-buffers of their own, 16 each, and are clocked one stage ahead of the pin.
-The order of section 6.5 follows from the structure: read data a stage
-ahead of the pin, input registers a stage after it. The cost is hold on the
-paths from the read-data registers into the input registers (the delay
-lines), two stages apart, which the clock stage and the ECO round repair.
-
-The branches are balanced in two steps. A branch whose middle comes more
-than 0.3 ns ahead of the latest branch's middle gets that many clkbuf_16 in
-series after its trunk buffer. Then each trunk buffer takes the cell
-(clkbuf_16, 8 or 4) that brings its branch's middle closest to the latest
-one. bb_clk is tapped from the ungated leaf nearest the baseband pins, at its
-input or its output net, whichever brings it nearer the middle of the tree.
-The budget of 0.667 ns between the 6.67 ns half period and the 6.0 ns phase
-bound is met with margin, because the tree's buffers have nearly equal rise
-and fall delays and the two NAND stages of each mux cancel part of each
-other's distortion.
 
 7 Resets
 ========

@@ -42,7 +42,7 @@ OPENROAD = taskset -c $(CPU_SET) openroad -no_init -threads $(NUM_CORES) -exit
 
 .PHONY: all synth floorplan place cts route final eco eco-check-bad flow-checks-bad sram-views views views-bad check-floorplan early check-reset-x check-reset-x-bad \
         check-scan check-scan-bad check-clock check-clock-bad judge-tree check-sram-order check-sram-order-bad check-gates check-gates-bad \
-        sdf switch-sdf switch-sdf-bad signoff cases pictures cell-counts cell-counts-bad clean-flow FORCE
+        sdf switch-sdf switch-sdf-bad signoff view-figures cases pictures cell-counts cell-counts-bad clean-flow FORCE
 all: place
 
 # ------------------------------------------------------------------------------
@@ -79,7 +79,7 @@ MODE_SDC := $(filter-out $(FLOW_SDC),$(sort $(wildcard constraints/*.sdc)))
 synth_inputs     = $(sort $(wildcard rtl/*.v)) $(FLOW_SDC) $(SRAM_LIB) $(SRAM_LEF)
 floorplan_inputs = $(addprefix $(FLOW)/,pins.tcl floorplan.tcl scan.tcl macros.tcl tapcell.tcl pdn.tcl) $(STAMPS)/synth.sum
 place_inputs     = $(addprefix $(FLOW)/,guides.tcl corner.tcl banks.tcl place.tcl far_lane.tcl wire_length.tcl scan.tcl legalize.tcl checks.tcl picture.py) $(MODE_SDC) $(STAMPS)/floorplan.sum
-cts_inputs       = $(addprefix $(FLOW)/,clock.tcl tree.tcl legalize.tcl) $(STAMPS)/place.sum
+cts_inputs       = $(addprefix $(FLOW)/,clock.tcl tree.tcl tree_four.tcl legalize.tcl) $(STAMPS)/place.sum
 route_inputs     = $(addprefix $(FLOW)/,route.tcl antenna.tcl hold.tcl legalize.tcl) $(STAMPS)/cts.sum
 final_inputs     = $(FLOW)/final.tcl $(STAMPS)/route.sum
 eco_inputs       = $(addprefix $(FLOW)/,eco.tcl eco_check.tcl eco_check.sh extract.tcl hold.tcl legalize.tcl) $(STAMPS)/final.sum
@@ -93,6 +93,7 @@ final_section     = END
 eco_section       = END
 
 place_settings   = $(if $(filter 0,$(PLACE_TIMING)),PLACE_TIMING=0)
+cts_settings     = $(if $(MONDEGO_TREE),MONDEGO_TREE=$(MONDEGO_TREE)) $(if $(MONDEGO_TREE_ONLY),MONDEGO_TREE_ONLY=$(MONDEGO_TREE_ONLY))
 
 synth_result     = $(RESULTS)/1_synth.odb
 floorplan_result = $(RESULTS)/2_floorplan.odb
@@ -623,6 +624,15 @@ views: $(HANDOFF_FILES)
 	grep -q "^Timing views check: pass" $(VIEW_LOGS)/check_timing_views.log || status=1; \
 	cat $(VIEW_LOGS)/times.log; \
 	exit $$status
+
+# Figures of the integration notes: the logical netlist's SPEF annotation
+# and the spread of the baseband outputs, at ff in wide mode
+view-figures: $(HANDOFF_FILES)
+	VIEWS_CELL_LIB=$(cell_lib_ff) VIEWS_SRAM_LIB=$(SRAM_LIB) VIEWS_NETLIST=$(word 1,$(HANDOFF_NETLISTS)) \
+	VIEWS_PHYSICAL_NETLIST=$(word 2,$(HANDOFF_NETLISTS)) VIEWS_SPEF=$(HANDOFF)/spef/mondego_dec_ff.spef \
+	VIEWS_SDC=constraints/mondego_dec_wide.sdc $(STA) scripts/view_figures.tcl > $(VIEW_LOGS)/view_figures.log 2>&1
+	grep -E "^(Logical|Baseband|Found|FAIL)" $(VIEW_LOGS)/view_figures.log
+	grep -h "^Forwarded clock" $(VIEW_LOGS)/timing_model_*.log
 
 # The stock abstract obstructs the notch, and a model written from the mode
 # SDC has no arc to the clock that its generated clocks come from. Both checks

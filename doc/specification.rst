@@ -506,7 +506,10 @@ of the gate clone was carried into the leaf. The cells, fanouts and the
 balance are therefore chosen on trees judged on the placed database with
 global-route parasitics (``make judge-tree``) before a tree is built, and a
 structure whose judged insertion does not stay under about 3.1 ns is not
-routed. In narrow mode the path is the same from the clk_b pin. In shift mode
+routed. Judged so in run 14, the four-stage structure gave 4.86 ns at best,
+because one trunk cannot drive the heads of a lane over 1.3 mm, and it was
+not routed. The next structure to be judged keeps a repeater on every net
+longer than about 500 um. In narrow mode the path is the same from the clk_b pin. In shift mode
 scan_clk passes its port buffer and the buffer beside the test mux (0.34 to
 0.39 ns more than clk_a), so its insertion is about 3.3 ns on placement
 estimates, which no bound limits.

@@ -37,8 +37,8 @@ proc clock_cell {inst} {
 if {![info exists mondego_tree]} {
     source $::env(MONDEGO_FLOW)/legalize.tcl
     source $::env(MONDEGO_FLOW)/tree.tcl
-    if {[info exists ::env(MONDEGO_TREE)] && $::env(MONDEGO_TREE) eq "four"} {
-        source $::env(MONDEGO_FLOW)/tree_four.tcl
+    if {[info exists ::env(MONDEGO_TREE)] && $::env(MONDEGO_TREE) in {four root}} {
+        source $::env(MONDEGO_FLOW)/tree_$::env(MONDEGO_TREE).tcl
     }
 
     # --------------------------------------------------------------------------

@@ -1,9 +1,9 @@
 .. ============================================================================
-.. 14_four_stage_tree_trials.rst : four-stage dsp_clk tree judged on placement
+.. 14_tree_trials.rst : dsp_clk tree trials judged on placement
 .. ============================================================================
 
 =====================================================================
-Run 14: the four-stage dsp_clk tree judged on the placed database
+Run 14: two dsp_clk tree structures judged on the placed database
 =====================================================================
 
 The four-stage tree of specification 6.6 (trunk, head, cloned clock gate or
@@ -80,13 +80,52 @@ drive over 1.3 mm. The leaves were also split into 72 to 89 per lane where
 the plan counted about 38, because the bank registers lie along the macro
 edges.
 
+Gates at the root
+-----------------
+
+The second structure keeps the ten-stage tree of release 1.0.1
+(``tree.tcl``) with two changes (``flow/mondego_dec/tree_root.tcl``, used with
+``MONDEGO_TREE=root``). Each clock gate and its head buffer stand beside
+their trunk buffer at the root, so that the head buffer, not the gate,
+drives the long wire to the branch. The input leaves of each SRAM port hang
+on the bank mid beside the macro leaf, a stage higher than before, which
+removes the input leaf from the latest path (the order of specification 6.5
+then rests on the leaves' loads). It was judged once (trial R1), like the
+trials above, without its own review.
+
+.. table:: Trial R1, stages to the latest and the earliest sink
+
+   ==========================  ===========  ==============  ==============
+   Stage                       Cell         Latest sink     Earliest sink
+   ==========================  ===========  ==============  ==============
+   Port buffer to test mux     (as run 11)  1.017 ns        1.017 ns
+   Trunk                       clkbuf_4     +0.272 ns       +0.272 ns
+   Clock gate                  sdlclkp_4    +0.334 ns       +0.334 ns
+   Head buffer (long wire)     clkbuf_16    +0.563 ns       +0.563 ns
+   Top                         clkbuf_16    +0.758 ns       +0.477 ns
+   Bank mid (read mid)         clkbuf_16    +1.173 ns       +0.283 ns
+   Macro leaf                  clkbuf_16    +0.901 ns       -
+   Sink                                     5.018 ns        2.947 ns
+                                            (lane 1 delay   (lane 1 read
+                                            bank clk1)      register)
+   ==========================  ===========  ==============  ==============
+
+The gate at the root takes 0.33 ns, against 0.90 ns in run 11, and the bulk
+of the sinks came closer together than in any earlier trial (mean 3.494 ns,
+99% by 4.050 ns, 348 of 3,997 sinks beyond 0.5 ns of the mean, against 1,141
+in trial C). The latest sinks are now the macro clock pins: a bank mid that
+drives the macro leaf and the input leaves along the macro's edges carries
+a long net (1.17 ns), and the macro leaf behind it 0.90 ns. The balance then
+chose clkbuf_4 for every trunk.
+
 Result and next step
 --------------------
 
-The four-stage structure misses the insertion bound by about 1.4 ns when
-judged, so it was not routed. The next structure keeps a repeater where a
-net crosses more than about 500 um: the clock gate beside the root driving a
-head buffer beside it, the head carrying the distance to the lane, and the
-SRAM pins and their registers on ordinary leaves as section 6.5 of the
-specification allows. Its estimate from run 11's measured stages (routed) is
-3.36 ns, with little margin.
+Neither structure was routed. The four-stage structure misses the insertion
+bound by about 1.4 ns when judged, and trial R1 by 1.5 ns on its bank nets,
+with the rest of its sinks within about 0.55 ns of the bound. The next trial
+of R1's structure gives each bank's input leaves a mid of their own beside
+the macro leaf's, so that no bank net runs along a macro edge, and balances
+the trunks on global-route parasitics. With the trees of runs 07 to 13 these
+are three structures, and the insertion and skew bounds stay open in
+``signoff/pending``.

@@ -509,8 +509,9 @@ structure whose judged insertion does not stay under about 3.1 ns is not
 routed. Judged so in run 14, the four-stage structure gave 4.86 ns at best,
 because one trunk cannot drive the heads of a lane over 1.3 mm, and it was
 not routed. A trial of the previous tree with each gate and its head buffer
-at the root (run 14, R1) gave 5.02 ns, limited by bank nets along the macro
-edges, and was not routed either. In narrow mode the path is the same from the clk_b pin. In shift mode
+at the root and the SRAM input leaves level with the macro leaf (run 14, R2)
+gave 4.24 ns and 1.20 ns of skew, no better than the released tree judged
+the same way, and was not routed either. In narrow mode the path is the same from the clk_b pin. In shift mode
 scan_clk passes its port buffer and the buffer beside the test mux (0.34 to
 0.39 ns more than clk_a), so its insertion is about 3.3 ns on placement
 estimates, which no bound limits.

@@ -110,7 +110,29 @@ trials above, without its own review.
                                             bank clk1)      register)
    ==========================  ===========  ==============  ==============
 
-The gate at the root takes 0.33 ns, against 0.90 ns in run 11, and the bulk
+Trial R2 then gave each port's input leaves mids of their own (at most five
+leaves within 450 um), level with the macro leaf, under the tops. This is
+the builder as committed.
+
+.. table:: Trials of the tree with gates at the root (ss, wide, global-route parasitics)
+
+   =====  ======================================  =========  ======  ======  ==============
+   Trial  Bank leaves                             Insertion  Skew    Phase   Sinks beyond
+                                                  (ns)       (ns)    (ns)    0.5 ns of the
+                                                                             mean
+   =====  ======================================  =========  ======  ======  ==============
+   R1     input leaves on the bank mid with the   5.018      2.071   6.239   348
+          macro leaf
+   R2     input leaves on mids of their own       4.240      1.197   6.352   277
+   =====  ======================================  =========  ======  ======  ==============
+
+R2's latest sink is a lane 0 delay bank input register (4.240 ns: trunk
+0.267, gate 0.334, head 0.525, top 1.107, input mid 0.591, input leaf
+0.395 ns after the test mux at 1.019 ns), and its earliest a CIC register
+(3.043 ns, behind three pad buffers). The top after the head's long wire
+takes 1.1 ns, which is where the distance now costs.
+
+In R1 the gate at the root takes 0.33 ns, against 0.90 ns in run 11, and the bulk
 of the sinks came closer together than in any earlier trial (mean 3.494 ns,
 99% by 4.050 ns, 348 of 3,997 sinks beyond 0.5 ns of the mean, against 1,141
 in trial C). The latest sinks are now the macro clock pins: a bank mid that
@@ -121,11 +143,12 @@ chose clkbuf_4 for every trunk.
 Result and next step
 --------------------
 
-Neither structure was routed. The four-stage structure misses the insertion
-bound by about 1.4 ns when judged, and trial R1 by 1.5 ns on its bank nets,
-with the rest of its sinks within about 0.55 ns of the bound. The next trial
-of R1's structure gives each bank's input leaves a mid of their own beside
-the macro leaf's, so that no bank net runs along a macro edge, and balances
-the trunks on global-route parasitics. With the trees of runs 07 to 13 these
-are three structures, and the insertion and skew bounds stay open in
-``signoff/pending``.
+No trial was routed. The four-stage structure misses the insertion bound by
+about 1.4 ns when judged. The gates at the root gave 4.240 ns and 1.197 ns
+(R2), close to what run 11's tree T5 gave when judged the same way in run 09
+(4.18 to 4.35 ns, 4.432 ns routed), so it is no better than the released
+tree. Its cost has moved into the first stage after the long wire. With the
+trees of runs 07 to 13 these are three structures, none reviewed as a
+whole but the four-stage one, and the insertion and skew bounds stay open
+in ``signoff/pending``. A repeater halfway along the head's wire, and the
+balance on global-route parasitics, are the next trial.

@@ -5,8 +5,8 @@
 # Sourced after tree.tcl when MONDEGO_TREE is "root". Each clock gate and its
 # head buffer stand beside their trunk buffer at the root, so that the head,
 # not the gate, drives the long wire to the branch. The input leaves of an
-# SRAM port hang on the bank mid beside the macro leaf, one stage higher than
-# in tree.tcl. Judged on the placed database in run 14.
+# SRAM port hang on mids of their own, level with the macro leaf, one stage
+# higher than in tree.tcl. Judged on the placed database in run 14.
 
 # A branch: head (a clock gate or a buffer) at the middle of its loads, upper
 # buffers beside the head, mid buffers and leaf buffers over the sinks. The
@@ -27,8 +27,7 @@ proc build_branch {name head_input head sinks banks} {
         set outside [expr {abs($pin_y - [$box yMin]) < abs($pin_y - [$box yMax]) ? -1 : 1}]
         set edge_y [expr {$outside < 0 ? [$box yMin] - [dbu 4] : [$box yMax] + [dbu 4]}]
 
-        # Macro pin on a leaf at the pin, input registers on leaves by macro
-        # edge below it, so that they are clocked a stage after the pin
+        # Macro pin on a leaf at the pin, on a bank mid of its own
         set macro_leaf [new_buffer ${name}_macro_${index}_buffer $::tree_cell $pin_x $edge_y]
         set macro_net  [new_net ${name}_macro_$index]
         [$macro_leaf findITerm X] connect $macro_net
@@ -38,20 +37,22 @@ proc build_branch {name head_input head sinks banks} {
 
         set inputs [lmap inst [dict get $bank inputs] {list {*}[lrange [pin_point [clock_iterm $inst]] 0 1] $inst}]
         set input_index 0
+        set input_leaves {}
         foreach group [split_points $inputs $::tree_input_size [dbu $::tree_input_span]] {
-            # Halfway between the macro leaf and the group, so that the long
-            # hop is shared by the two nets
             lassign [middle $group] x y
             set leaf [new_buffer ${name}_input_${index}_${input_index}_buffer $::tree_input_cell $x $y]
             set net  [new_net ${name}_input_${index}_$input_index]
             [$leaf findITerm X] connect $net
             foreach point $group { connect_pin [clock_iterm [lindex $point 2]] $net }
             lappend leaves $net
-            lappend bank_loads [inst_point $leaf]
+            lappend input_leaves $leaf
             incr input_index
         }
 
-        # The macro leaf on a mid of its own
+        # Input leaves on mids of their own, level with the macro leaf, so
+        # that no bank net runs along the macro's edges
+        set groups [split_points [lmap inst $input_leaves {inst_point $inst}] $::tree_mid_size [dbu $::tree_mid_span]]
+        lappend mids {*}[drive_groups ${name}_inputs_$index $groups]
         lassign [middle $bank_loads] x y
         set bank_mid [new_buffer ${name}_bank_${index}_buffer $::tree_cell $x $y]
         set bank_net [new_net ${name}_bank_$index]

@@ -293,7 +293,7 @@ flow-checks-bad: $(foreach kind,macro supply taps chain,$(FLOW_BAD)/$(kind)/3_pl
 	        $(OPENROAD) $(FLOW)/checks.tcl > $(FLOW_BAD)/checks_$$kind.log 2>&1 || exit 1; \
 	    grep -m 3 "^FAIL" $(FLOW_BAD)/checks_$$kind.log; \
 	done
-	grep -q "^FAIL: macro .* in the notch" $(FLOW_BAD)/checks_macro.log
+	grep -q "^FAIL: macro .*in the notch" $(FLOW_BAD)/checks_macro.log
 	grep -q "^FAIL: supply pin .*VPWR" $(FLOW_BAD)/checks_supply.log
 	! signoff run signoff/mondego_dec.toml --early $(FLOW_BAD)/taps/3_place.odb > $(FLOW_BAD)/early_taps.log 2>&1
 	grep -E "FAIL|SIGNOFF" $(FLOW_BAD)/early_taps.log | head -n 5

@@ -32,7 +32,18 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
-repair_antennas -iterations 5 -ratio_margin 30
+# The repair's own incremental route stops with GRT-0232 on a few overflows.
+# The first rebuild of release 1.0.1 stopped so in its fourth pass, with 4
+# overflows on met3 and met4 in lane 0's channel after the diodes. The
+# diodes stay, the design is routed globally again with the overflow
+# allowed and reported, and detailed routing, whose violations fail the
+# stage, clears it.
+if {[catch {repair_antennas -iterations 5 -ratio_margin 30} message]} {
+    if {![string match *GRT-0232* $message]} { error $message }
+    puts "antenna  repair stopped on congestion ($message), routed again with the overflow allowed"
+    detailed_placement
+    global_route -allow_congestion -congestion_iterations 30 -verbose
+}
 
 global_route -start_incremental
 detailed_placement

@@ -46,6 +46,34 @@ foreach corner {ss tt ff} {
 report_worst_slack -min -digits 3
 report_worst_slack -max -digits 3
 
+# Detailed routing can stop on a pin without an access point on a net that
+# the round did not touch (DRT-1231, a development build of release 1.0.1
+# on a reset pin of the ring). Those nets lose their wires and the routing
+# runs again, at most three times.
+proc eco_detailed_route {} {
+    set block [ord::get_db_block]
+    for {set attempt 1} {$attempt <= 4} {incr attempt} {
+        utl::teeStringBegin
+        set status [catch {detailed_route -droute_end_iter 64 -verbose 1} message]
+        set log [utl::teeStringEnd]
+        if {!$status} return
+        set pins {}
+        foreach {match name} [regexp -all -inline -- {DRT-1231\] Pin (\S+)} $log] {
+            dict set pins $name 1
+        }
+        if {![dict size $pins] || $attempt == 4} { fail "detailed routing: $message" }
+        global_route -start_incremental
+        foreach name [dict keys $pins] {
+            set iterm [$block findITerm $name]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { fail "detailed routing: pin $name not found" }
+            set wire [[$iterm getNet] getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+            puts "route    $name has no access point, its net is routed again"
+        }
+        global_route -end_incremental
+    }
+}
+
 # Nets over a slew or capacitance limit, by name, from a report of the
 # violators. Clock nets are left to the tree.
 proc electrical_nets {} {
@@ -258,7 +286,7 @@ dict for {name net} $wire_nets {
 puts "eco      $touched nets opened for routing"
 global_route -end_incremental
 set_routing_layers -signal met1-met4 -clock met1-met4
-detailed_route -droute_end_iter 64 -verbose 1
+eco_detailed_route
 
 # ------------------------------------------------------------------------------
 # Antennas, fill and supplies
@@ -333,7 +361,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
     global_route -end_incremental
-    detailed_route -droute_end_iter 64 -verbose 1
+    eco_detailed_route
 }
 puts "antenna  $diodes diodes inserted"
 if {[check_antennas]} { puts "antenna  violations left after three passes" }

@@ -13,8 +13,10 @@ set far_pattern {^u_fir_control/far_(data|address|write)(\\\[[0-9]+\\\])?\$}
 set corner_x [ord::microns_to_dbu 1089.28]
 set corner_y [ord::microns_to_dbu 1112.48]
 
+# Scan and clock pins are no fan-in: the chains are stitched afterwards, and
+# the clock net is not yet typed as one before the tree
 proc far_scan_pin {iterm} {
-    return [expr {[[$iterm getMTerm] getName] in {SCD SCE}}]
+    return [expr {[[$iterm getMTerm] getName] in {SCD SCE CLK}}]
 }
 
 # Fan-in is traced back through buffers and inverters to the logic that

@@ -9,7 +9,8 @@ Runs
 Each run that decided something has a record beside this table. Timing is at
 ss_100C_1v60 in wide mode unless the record says otherwise. Runs 05 and 06
 give the worst hold over every mode and corner, and run 11 gives the worst
-setup and hold over every mode and corner. ``signoff.csv`` is written by
+setup and hold over every mode and corner. Run 13 gives placement figures,
+since it stopped in routing. ``signoff.csv`` is written by
 ``signoff run --record`` and holds the figures of run 11. ``make cell-counts``
 writes ``01_cell_counts.rst``, and ``make pictures RUN="Run 11"`` wrote the
 unit pictures ``11_placed_units.png`` and ``11_final_units.png`` (runs 06 and
@@ -51,4 +52,16 @@ unit pictures ``11_placed_units.png`` and ``11_final_units.png`` (runs 06 and
    11   release: routed     +0.998     0         +0.120  0         0      3,755,477
         tree T5, two-round                       (ff)                     (core L)
         ECO, SIGNOFF PASS
+   12   rebuild of release  +0.985     0         +0.121  0         0      3,755,477
+        1.0 at 190da1c,                          (ff)                     (core L)
+        SIGNOFF FAIL
+        (electrical)
+   13   first rebuild for   +0.789     0         +0.505  0         -      3,755,477
+        release 1.0.1,      (placed)                     (placed)         (core L)
+        stopped in global
+        routing
+   14   tree trials on      not timed  -         -       -         -      3,755,477
+        placement                                                         (core L)
+        (four-stage, gates
+        at the root)
    ===  ==================  =========  ========  ======  ========  =====  ===========

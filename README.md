@@ -30,10 +30,15 @@ diodes) that the ECO round did not name. Every other sign-off class passed
 DRC 0, LVS, IR 0.056%, power 100.26 mW). The layout of run 11
 (`runs/11_release_run.rst`), from which release 1.0 was stated as signed
 off, was assembled from two build folders on 8 and 7 threads and did pass.
-Release 1.0.1 fixes the cause and will state its own rebuild. One project
-check is not met in either: the dsp_clk insertion (4.425 ns against 3.5)
-and skew (1.426 ns against 0.6) of specification 6.6, which stand in
-`signoff/pending`.
+Release 1.0.1 is not made yet. Its fixes are committed (far-lane registers
+placed halfway along their path, nets over 400 um buffered, the ECO round's
+electrical list taken on extracted parasitics with a check at its end, and
+three faults found on the way, listed in its notes below), but its first
+rebuild from an empty build folder (run 13, commit 6a3db53) stopped in
+global routing, and no rebuild with every fix has run. One project check is
+not met in any build: the dsp_clk insertion (4.425 ns against 3.5) and skew
+(1.426 ns against 0.6) of specification 6.6, which stand in
+`signoff/pending` after three tree structures (runs 07 to 14).
 
 ## RTL freeze
 
@@ -56,7 +61,9 @@ integration notes also state.
 Bench figures come from `signoff run`, layout figures from run 11 (commit
 e1cb990 for the layout and the project's checks, the sign-off run with
 `--record` at commit 871580e, whose pending list is the only change). Timing
-is the worst over the three modes and corners unless stated.
+is the worst over the three modes and corners unless stated. Run 11 is the
+withdrawn release 1.0. Its rebuild (run 12) gave the same figures within
+0.02 ns and 1%, except the electrical class, which failed there.
 
 | Target | Bound | Measured | Source |
 |---|---|---|---|
@@ -85,12 +92,38 @@ is the worst over the three modes and corners unless stated.
 
 ## Release notes
 
-### Release 1.0 (tag v1.0)
+### Release 1.0.1 (not made)
+
+Release 1.0.1 is to be release 1.0's design rebuilt to SIGNOFF PASS from an
+empty build folder on one pinned thread count. The RTL and the tree are
+unchanged. Its changes, committed so far:
+
+- Placement moves the far-lane sample registers (`far_data`, `far_address`,
+  `far_write`) with their own enable logic halfway along their path round
+  the inner corner, and `make check-floorplan` holds each within 60% of it.
+  `repair_design` buffers every net longer than 400 um before legalisation.
+- The ECO round lists the nets over a limit on the extracted parasitics
+  before `repair_design` as well as after it, and fails unless every pin
+  passes slew, capacitance and fanout on its own result extracted at ss, tt
+  and ff (`make eco-check-bad` shows the check failing on a routed
+  database).
+- Found on the way and fixed: the far-lane step counted the clock pin as
+  fan-in (a CI placement failed the floorplan check on it), the routing
+  stage's antenna repair stopped on 4 overflows (run 13), and an ECO round
+  stopped on a pin without an access point (DRT-1231).
+- CI places the design, runs `signoff run --early` and the floorplan check
+  (below).
+
+Run 12 (`runs/12_rebuild_190da1c.rst`) records the failed rebuild of
+release 1.0 and run 13 (`runs/13_rebuild_1_0_1.rst`) the first rebuild for
+1.0.1, which stopped in global routing.
+
+### Release 1.0 (commit 190da1c)
 
 Release 1.0 is the layout of run 11 (`runs/11_release_run.rst`): `make
 signoff` from an empty build folder at commit bdfac04 up to the final
-stage, and from the ECO round on at commit e1cb990, whose flow files the tag
-holds unchanged (after e1cb990 only the clock report's printout, the
+stage, and from the ECO round on at commit e1cb990, whose flow files commit
+190da1c holds unchanged (after e1cb990 only the clock report's printout, the
 check-clock target's filter, the pending list and the documents changed).
 `signoff run --record` on that database at commit 871580e gave
 **SIGNOFF PASS** (29 checks passed; frozen, rebuilt, levels, faults and
@@ -111,9 +144,10 @@ gave SIGNOFF PASS with the release bars (30 checks passed; frozen, rebuilt, leve
   three tree designs (runs 07 and 09); listed in `signoff/pending`. The
   SRAM timing is an estimate, since the macro has a typical-corner model
   only (integration notes, section 4.3).
-- Not shown: a rebuild from an empty build folder at the tag. It runs the ECO
-  round on 8 threads, where run 11's second ECO ran on 7, so its result can
-  differ in detail from the released layout; it was not run.
+- Withdrawn: `make signoff` from an empty build folder at commit 190da1c on
+  8 threads (run 12, `runs/12_rebuild_190da1c.rst`) ended with SIGNOFF FAIL
+  on the electrical class, so release 1.0 does not rebuild to its stated
+  result. Release 1.0.1 replaces it.
 
 ## Tools
 
@@ -126,15 +160,41 @@ sky130A PDK in `$PDK_ROOT`.
 
     bash .ci/run
 
-It runs `signoff run signoff/mondego_dec.toml --only lock,design,bench,coverage,mutants`,
-the four-state reset simulation (`make check-reset-x`), the clock gate check
-(`make check-gates`) and the flow through synthesis and floorplan
-(`make floorplan`), and ends with a count of passed and failed steps. It took
-3 minutes on a clean clone at commit bdfac04 with an empty HOME, on 7 cores.
-Placement takes about 45 minutes (its timing-driven passes repair the
-netlist twice and throw the repair away), so placement, `make early`,
-`make check-floorplan` and the routed layout (about two and a half hours to
-the end of the ECO round in run 11) run in `make signoff`, not in CI.
+It runs, with a count of passed and failed steps at the end:
+
+- `signoff run signoff/mondego_dec.toml --only lock,design,bench,coverage,mutants`,
+  the four-state reset simulation (`make check-reset-x`) and the clock gate
+  check (`make check-gates`), on cores 8 to 14;
+- beside them, on cores 0 to 7, the flow through synthesis, floorplan and
+  placement (`make place PLACE_TIMING=0`), which ends with the placement
+  checks (an unconstrained endpoint, a constraint that matches nothing, an
+  illegal macro, including one in the notch, or an unconnected supply fails
+  it, as does a global route that overflows);
+- `make early` (`signoff run --early` on the placed database) and
+  `make check-floorplan` (the placed design and the flow's settings against
+  the floorplan and scan targets), both on that database.
+
+CI places with the timing-driven passes of global placement off
+(`PLACE_TIMING=0`, which sets `GPL_TIMING_DRIVEN=0` and removes the synthesis
+buffers as the flow does ahead of those passes). Those passes took 28 of run
+11's 42 minutes of placement. Otherwise CI uses the flow's own floorplan,
+settings and constraints, and `make signoff` places with the passes on. The
+setting is part of the placement stage's stamp, so a CI placement is never
+taken for the signed-off one.
+
+Each CI step was seen to fail on a faulty copy of its input by `make
+flow-checks-bad`, run by hand on the placed database of a CI run of commit
+3f58a83 (`PLACE_TIMING=0`):
+
+| Step | Faulty input | Result |
+|---|---|---|
+| Placement checks | wide mode SDC with `set_false_path -to [get_pins u_fir_control/no_such_register/D]` | FAIL on STA-0363 (pin not found) and STA-0473 (no valid objects) |
+| Placement checks | lane 2's delay bank moved to (1500, 300) um, in the notch | FAIL: the macro lies outside the die outline, and the grid and global route fail |
+| Placement checks | VPWR of one LMS cell disconnected | FAIL: one supply pin unconnected |
+| `make early` | every tap cell below (600, 900) um removed | SIGNOFF FAIL on placement (taps: 6,979 cells over 15 um from a tap) |
+| `make check-floorplan` | one flop taken out of chain 4 | FAIL: 4,447 of 4,448 scan flops in a chain |
+
+The same CI placement also failed the floorplan check's far-lane rule (below).
 
 ## Layout of the repository
 
@@ -161,7 +221,7 @@ the end of the ECO round in run 11) run in `make signoff`, not in CI.
 | `make cts` | the dsp_clk tree (`flow/mondego_dec/clock.tcl`) and repair |
 | `make route` | global routing, antenna repair, detailed routing |
 | `make final` | fill, final report and extraction, GDS |
-| `make eco` | hold, slew and capacitance repair on the routed database with each corner's parasitics, routed again, as the flow variant `eco` that is signed off |
+| `make eco` | hold, slew and capacitance repair on the routed database with each corner's parasitics, routed again, as the flow variant `eco` that is signed off; fails if any pin is still over a slew, capacitance or fanout limit on its result extracted at ss, tt and ff (`eco-check-bad`) |
 | `make signoff` | everything above, `signoff run` and the project's own checks |
 | `make sdf` | SDF of the signed-off database at ss and ff |
 | `make switch-sdf` | rate switch on the final netlist with SDF (`switch-sdf-bad`) |
@@ -169,12 +229,14 @@ the end of the ECO round in run 11) run in `make signoff`, not in CI.
 | `make cell-counts` | cell counts of area mapping against the flow's synthesis (`cell-counts-bad`) |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | floorplan and scan targets on the placed design |
+| `make flow-checks-bad` | each CI check of the placed design on a faulty copy of its input, all must fail |
 | `make check-reset-x` | four-state reset simulation (bad variant: `check-reset-x-bad`) |
 | `make check-scan` | scan shift simulation on the final netlist (`check-scan-bad`) |
 | `make check-clock` | insertion, skew and phase in each mode (`check-clock-bad`) |
 | `make judge-tree` | the clock stage's tree on global-route parasitics, before routing (a report) |
 | `make check-sram-order` | SRAM clock order at ss and ff (`check-sram-order-bad`) |
 | `make views` | views for chip integration in `build/views`, checked (`views-bad`), integration notes, section 6 |
+| `make view-figures` | figures of the views quoted in the integration notes, sections 6.3 and 6.4 |
 | `make check-gates` | the bench's clock gate rule with probes in the gate cells (`check-gates-bad`) |
 | `make -C model cases check` | test vectors and the model's own check |
 
@@ -212,7 +274,10 @@ does not measure, and each has a bad variant that was seen to fail.
   its own extraction (the kit's maximum and minimum rules). The bad variant
   delays one macro's clock.
 - Floorplan check (`scripts/check_floorplan.tcl`, placed database): outline,
-  utilization over the L (not the bounding box), notch, pins, SRAM places.
+  utilization over the L (not the bounding box), notch, pins, SRAM places,
+  scan chains, routing layers, and each far-lane sample register within 60%
+  of the way from its fan-in to its loads in lane 2. The bad variant takes
+  one flop out of chain 4.
 - View checks (`scripts/check_views.tcl` in OpenROAD,
   `scripts/check_timing_views.tcl` in OpenSTA): the hand-off views read back,
   with the checks of the integration notes, section 6.6. The bad variant

@@ -35,6 +35,12 @@ registers to the channel under lane 1's delay bank, for example:
    u_fir_control/far_data\[17\]$_DFFE_PP_  cells 4  fan-in (823 993)  loads (1965 1149)  path 1297 um  placed at (1353 1112)
    u_fir_control/far_write$_DFF_P_         cells 1  fan-in (825 1034)  loads (1735 1191)  path 1067 um  placed at (1280 1112)
 
+.. figure:: 13_placed_units.png
+
+   The placed design of this run, cells by unit (``units.py`` on the
+   placement's DEF, run by hand). The far-lane registers are the orange FIR
+   control cells in the channel under lane 1's delay bank.
+
 Cause
 -----
 

@@ -27,6 +27,7 @@ for corner in ss tt ff; do
         echo "FAIL: no parasitics at $corner" > "$log"
     fi
     grep -q "^Electrical check at $corner: pass" "$log" || status=1
-    grep -E "^(FAIL|Electrical check)" "$log" | head -n 12
+    grep "^Electrical check" "$log" || echo "Electrical check at $corner: no result"
+    grep "^FAIL" "$log" | head -n 10
 done
 exit $status

@@ -194,7 +194,18 @@ flow-checks-bad`, run by hand on the placed database of a CI run of commit
 | `make early` | every tap cell below (600, 900) um removed | SIGNOFF FAIL on placement (taps: 6,979 cells over 15 um from a tap) |
 | `make check-floorplan` | one flop taken out of chain 4 | FAIL: 4,447 of 4,448 scan flops in a chain |
 
-The same CI placement also failed the floorplan check's far-lane rule (below).
+That CI placement also failed the floorplan check's far-lane rule on
+far_write (65% of its path), which found a fault of the far-lane step (it
+counted the clock pin as fan-in), fixed in commit b936322. `.ci/run` on a
+clean clone of commit 295e67b with an empty HOME, the flow and the function
+checks sharing cores 13 and 14 with other runs, gave 6 passed, 0 failed in
+23 minutes (placement +0.524 ns wide at ss on placement estimates, no
+overflow, far-lane registers within 53% of their paths). With the flow on
+cores 0 to 7 by itself, global placement took 1.5 minutes and repair 10.5.
+
+`make eco-check-bad` ran the ECO round's electrical check on a development
+build's routed database before its ECO round: it failed at ss (80 pins over
+a limit) and tt (22) and passed at ff, as it should.
 
 ## Layout of the repository
 

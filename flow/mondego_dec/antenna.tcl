@@ -43,10 +43,10 @@ if {[catch {repair_antennas -iterations 5 -ratio_margin 30} message]} {
     puts "antenna  repair stopped on congestion ($message), routed again with the overflow allowed"
     detailed_placement
     global_route -allow_congestion -congestion_iterations 30 -verbose
+} else {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
 }
-
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
 check_placement -verbose
 check_antennas

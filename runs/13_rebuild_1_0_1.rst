@@ -69,18 +69,28 @@ Fixes
 - The routing stage's antenna script catches GRT-0232 from the repair,
   keeps the diodes, and routes the design globally again with the overflow
   allowed and reported. Detailed routing, whose violations fail the stage,
-  then has to clear the few overflows. A copy of this run's build was
-  routed so (result below, if reached).
+  then has to clear the few overflows. In a copy of this run's build the
+  first form of this fix stopped one step later, on the incremental route
+  that followed (GRT-0116), which the committed form leaves out after a
+  congestion stop. The committed form was started on the same copy; its
+  result is given at the end of this record.
 - The far-lane step counted the register's clock pin as fan-in, since the
   clock net is not typed as one before the tree, which pulled every target
   towards the root at the inner corner. A CI placement showed it: the
   floorplan check, which leaves the clock pin out, found far_write at 65% of
   its path (921 um from its fan-in, 504 um to its loads). The step now
-  leaves clock pins out.
-- A development build's ECO round stopped in detailed routing on a pin
-  without an access point (DRT-1231 on a reset pin of the ring node, a net
+  leaves clock pins out, and the next CI placement held every far-lane
+  register within 53% of its path.
+- A development build's ECO round (placement scripts as commit 836de58 but
+  the far-lane step's fan-in) stopped in detailed routing on a pin without
+  an access point (DRT-1231 on ``u_ring/data_line[330]``'s RESET_B, a net
   that the round had not touched). The round now destroys the wires of such
-  nets and routes again, at most three times.
+  nets and routes again, at most three times. On that build the retry ran
+  detailed routing to its end, but 273 violations stayed for the last 40 of
+  its 64 iterations, so the retry does not mend the cause. A cell that the
+  round placed against the register (the ring's output ports get ECO port
+  buffers at the top edge, beside the ring) is the likely cause; it was not
+  examined, and that ECO round was stopped.
 
 Not run
 -------

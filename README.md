@@ -107,10 +107,13 @@ unchanged. Its changes, committed so far:
   passes slew, capacitance and fanout on its own result extracted at ss, tt
   and ff (`make eco-check-bad` shows the check failing on a routed
   database).
-- Found on the way and fixed: the far-lane step counted the clock pin as
-  fan-in (a CI placement failed the floorplan check on it), the routing
-  stage's antenna repair stopped on 4 overflows (run 13), and an ECO round
-  stopped on a pin without an access point (DRT-1231).
+- Found on the way: the far-lane step counted the clock pin as fan-in (a CI
+  placement failed the floorplan check on it; fixed), the routing stage's
+  antenna repair stopped on 4 overflows (run 13; the design is now routed
+  again with the overflow allowed, see run 13 for how far that was shown),
+  and a development build's ECO round stopped on a pin without an access
+  point (DRT-1231). The round now reroutes such a pin's net, but on that
+  build 273 routing violations stayed, so that fault is open.
 - CI places the design, runs `signoff run --early` and the floorplan check
   (below).
 

@@ -203,7 +203,11 @@ counted the clock pin as fan-in), fixed in commit b936322. `.ci/run` on a
 clean clone of commit 295e67b with an empty HOME, the flow and the function
 checks sharing cores 13 and 14 with other runs, gave 6 passed, 0 failed in
 23 minutes (placement +0.524 ns wide at ss on placement estimates, no
-overflow, far-lane registers within 53% of their paths). With the flow on
+overflow, far-lane registers within 53% of their paths). On a clean clone of
+commit bc64d97, the last change to a file that CI reads, it gave 6 passed,
+0 failed in 24 minutes, with the flow on cores 8 to 12 and the function
+checks on cores 13 and 14. CI on the machine's 15 cores was not timed
+here. With the flow on
 cores 0 to 7 by itself, global placement took 1.5 minutes and repair 10.5.
 
 `make eco-check-bad` ran the ECO round's electrical check on a development

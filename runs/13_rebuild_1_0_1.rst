@@ -72,8 +72,8 @@ Fixes
   then has to clear the few overflows. In a copy of this run's build the
   first form of this fix stopped one step later, on the incremental route
   that followed (GRT-0116), which the committed form leaves out after a
-  congestion stop. The committed form was started on the same copy; its
-  result is given at the end of this record.
+  congestion stop. The committed form was started on the same copy; how
+  far it got is given below.
 - The far-lane step counted the register's clock pin as fan-in, since the
   clock net is not typed as one before the tree, which pulled every target
   towards the root at the inner corner. A CI placement showed it: the
@@ -91,6 +91,30 @@ Fixes
   round placed against the register (the ring's output ports get ECO port
   buffers at the top edge, beside the ring) is the likely cause; it was not
   examined, and that ECO round was stopped.
+
+The committed antenna fix on the copy
+-------------------------------------
+
+The routing stage ran again on the copy of this run's build from the clock
+stage's database with the committed antenna script. The repair stopped as
+before and the fallback took over:
+
+.. code-block:: text
+
+   antenna  repair stopped on congestion (GRT-0232), routed again with the overflow allowed
+   Total          1662624        423891           25.50%             1 /  1 /  4
+   [INFO ANT-0002] Found 382 net violations.
+   [INFO ANT-0001] Found 426 pin violations.
+   [INFO DRT-0194] Start detail routing.
+
+Global routing so passed with its 4 overflows, but the new global routes
+left 382 nets over an antenna rule, which the flow's repair after detailed
+routing and the ECO round must then take. Detailed routing had not ended
+when the session's runs were stopped, so whether it clears the overflows
+and how many antenna nets stay is not known. A fallback that reroutes the
+whole design throws away the antenna passes' work; a repair with fewer
+passes, or room made in lane 0's channel, may serve better and is the next
+thing to try.
 
 Not run
 -------

@@ -32,21 +32,19 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
-# The repair's own incremental route stops with GRT-0232 on a few overflows.
-# The first rebuild of release 1.0.1 stopped so in its fourth pass, with 4
-# overflows on met3 and met4 in lane 0's channel after the diodes. The
-# diodes stay, the design is routed globally again with the overflow
-# allowed and reported, and detailed routing, whose violations fail the
-# stage, clears it.
-if {[catch {repair_antennas -iterations 5 -ratio_margin 30} message]} {
-    if {![string match *GRT-0232* $message]} { error $message }
-    puts "antenna  repair stopped on congestion ($message), routed again with the overflow allowed"
-    detailed_placement
-    global_route -allow_congestion -congestion_iterations 30 -verbose
-} else {
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental
-}
+# The repair's own incremental route stops with GRT-0232 on a few overflows
+# unless congestion is allowed: the first rebuild of release 1.0.1 stopped so
+# in its fourth pass, with 4 overflows on met3 and met4 in lane 0's channel
+# after the diodes (25% of the resources in use over the die). Routing the
+# whole design again after such a stop dropped the diodes' routes and left
+# 382 antenna nets. So the repair and the incremental routes after it keep
+# the routes that the diodes were placed for and allow the overflow, whose
+# regions the router writes to congestion_post_antenna.rpt when there are
+# any; detailed routing, whose violations fail the stage, clears it.
+repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
+global_route -start_incremental -allow_congestion
+detailed_placement
+global_route -end_incremental -allow_congestion -verbose \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_antenna.rpt
 check_placement -verbose
 check_antennas

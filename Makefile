@@ -42,7 +42,7 @@ OPENROAD = taskset -c $(CPU_SET) openroad -no_init -threads $(NUM_CORES) -exit
 
 .PHONY: all synth floorplan place cts route final eco eco-check-bad flow-checks-bad sram-views views views-bad check-floorplan early check-reset-x check-reset-x-bad \
         check-scan check-scan-bad check-clock check-clock-bad judge-tree check-sram-order check-sram-order-bad check-gates check-gates-bad \
-        sdf switch-sdf switch-sdf-bad signoff view-figures cases pictures cell-counts cell-counts-bad clean-flow FORCE
+        sdf switch-sdf switch-sdf-bad signoff view-figures cases pictures tree-pictures cell-counts cell-counts-bad clean-flow FORCE
 all: place
 
 # ------------------------------------------------------------------------------
@@ -224,6 +224,15 @@ UNITS_PICTURE = taskset -c $(CPU_SET) klayout -b -r $(FLOW)/units.py -rd lefs="$
 pictures: $(STAMPS)/place.done $(FINAL_DONE)
 	$(UNITS_PICTURE) -rd design=$(REPORTS)/3_place.def -rd out=$(BUILD)/placed.png -rd title="$(if $(RUN),$(RUN)$(comma) )placed"
 	$(UNITS_PICTURE) -rd design=$(FINAL_RESULTS)/6_final.def -rd out=$(BUILD)/final.png -rd title="$(if $(RUN),$(RUN)$(comma) )routed"
+
+# The dsp_clk tree by level, alone with flight lines and over the routed layout
+TREE_PICTURE = taskset -c $(CPU_SET) klayout -b -r $(FLOW)/tree_picture.py -rd lefs="$(PLATFORM_LEFS) $(CURDIR)/$(SRAM_LEF)" \
+               -rd design=$(FINAL_RESULTS)/6_final.def -rd tree=$(BUILD)/tree.txt
+
+tree-pictures: $(FINAL_DONE)
+	MONDEGO_DATABASE=$(FINAL_DATABASE) MONDEGO_TREE_OUT=$(BUILD)/tree.txt $(OPENROAD) $(FLOW)/tree_dump.tcl > $(BUILD)/tree_dump.log 2>&1
+	$(TREE_PICTURE) -rd mode=tree -rd out=$(BUILD)/tree.png -rd title="$(if $(RUN),$(RUN)$(comma) )dsp_clk tree"
+	$(TREE_PICTURE) -rd mode=layout -rd out=$(BUILD)/tree_layout.png -rd title="$(if $(RUN),$(RUN)$(comma) )routed, dsp_clk tree cells"
 
 # ------------------------------------------------------------------------------
 # Cell counts

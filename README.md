@@ -244,6 +244,7 @@ a limit) and tt (22) and passed at ff, as it should.
 | `make sdf` | SDF of the signed-off database at ss and ff |
 | `make switch-sdf` | rate switch on the final netlist with SDF (`switch-sdf-bad`) |
 | `make pictures` | placed and routed pictures with the cells coloured by unit |
+| `make tree-pictures` | the dsp_clk tree by level, alone with flight lines and over the routed layout |
 | `make cell-counts` | cell counts of area mapping against the flow's synthesis (`cell-counts-bad`) |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | floorplan and scan targets on the placed design |

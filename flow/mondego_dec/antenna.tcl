@@ -28,9 +28,9 @@ insert_hold_cells grt_hold 0.10 0.10
 report_worst_slack -min -digits 3
 report_worst_slack -max -digits 3
 
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 
 # The repair's own incremental route stops with GRT-0232 on a few overflows
 # unless congestion is allowed: the first rebuild of release 1.0.1 stopped so

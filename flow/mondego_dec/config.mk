@@ -102,6 +102,12 @@ export SETUP_SLACK_MARGIN     = 0.0
 export PRE_GLOBAL_ROUTE_TCL  = $(MONDEGO_FLOW)/route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(MONDEGO_FLOW)/antenna.tcl
 
+# The global route may leave a few overflows to detailed routing, whose
+# violations fail the stage. Release 1.0.1's rebuild stopped with 4 gcells
+# one track over (GRT-0116), three of them in the channel below lane 2's
+# delay bank, at 26% of the resources in use.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+
 # ------------------------------------------------------------------------------
 # Final
 # ------------------------------------------------------------------------------

@@ -62,7 +62,7 @@ proc eco_detailed_route {} {
             dict set pins $name 1
         }
         if {![dict size $pins] || $attempt == 4} { fail "detailed routing: $message" }
-        global_route -start_incremental
+        global_route -start_incremental -allow_congestion
         foreach name [dict keys $pins] {
             set iterm [$block findITerm $name]
             if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { fail "detailed routing: pin $name not found" }
@@ -70,7 +70,7 @@ proc eco_detailed_route {} {
             if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
             puts "route    $name has no access point, its net is routed again"
         }
-        global_route -end_incremental
+        global_route -end_incremental -allow_congestion
     }
 }
 
@@ -110,7 +110,7 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 
 # An output port whose net reaches logic gets a buffer of its own at the port,
 # so that the chip's load stays off the block's logic. The port keeps its net
@@ -284,7 +284,7 @@ dict for {name net} $wire_nets {
     dict set touched_nets [string map {\\ ""} $name] 1
 }
 puts "eco      $touched nets opened for routing"
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 set_routing_layers -signal met1-met4 -clock met1-met4
 eco_detailed_route
 
@@ -331,7 +331,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     set pins [antenna_pins $report]
     puts "antenna  pass $pass: [dict size $pins] gate pins over a rule"
     if {![dict size $pins]} break
-    global_route -start_incremental
+    global_route -start_incremental -allow_congestion
     set nets {}
     set fresh {}
     foreach pin [dict keys $pins] {
@@ -360,7 +360,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
-    global_route -end_incremental
+    global_route -end_incremental -allow_congestion
     eco_detailed_route
 }
 puts "antenna  $diodes diodes inserted"

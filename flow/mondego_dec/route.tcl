@@ -23,6 +23,15 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 
+# The flow's own incremental routes after the first global route stop on the
+# overflows that it hands to detailed routing (GRT-0116 after power recovery,
+# in the rebuild at c3059d1), so every call here allows them
+rename ::global_route ::flow_global_route
+proc ::global_route {args} {
+    if {"-allow_congestion" ni $args} { lappend args -allow_congestion }
+    uplevel 1 [list ::flow_global_route {*}$args]
+}
+
 # The antenna diodes come after the repair of this stage and load its nets, so
 # the repair keeps a margin on slew and capacitance
 set ::env(SLEW_MARGIN) 50

@@ -6,16 +6,16 @@ mondego_dec,bench_tune_latency_cycles,4
 mondego_dec,bench_wide_cycles_per_output,16
 mondego_dec,bench_workload_end_ns,638653
 mondego_dec,bench_workload_start_ns,474127
-mondego_dec,cell_area_um2,516817
+mondego_dec,cell_area_um2,531721
 mondego_dec,core_area_um2,5.07755e+06
 mondego_dec,die_area_um2,5.175e+06
-mondego_dec,excepted_endpoints,2898
+mondego_dec,excepted_endpoints,2918
 mondego_dec,exceptions,34
-mondego_dec,hold_slack_ns,0.120222
+mondego_dec,hold_slack_ns,0.119996
 mondego_dec,max_delays_ns,13.333
 mondego_dec,period_ns,13.333
-mondego_dec,power_mw,100.257
-mondego_dec,setup_slack_ns,0.997655
+mondego_dec,power_mw,101.574
+mondego_dec,setup_slack_ns,0.528265
 mondego_dec,synth_cells,78275
-mondego_dec,timed_endpoints,29711
-mondego_dec,wire_length_um,2.93783e+06
+mondego_dec,timed_endpoints,29721
+mondego_dec,wire_length_um,3.00715e+06

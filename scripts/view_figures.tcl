@@ -37,7 +37,9 @@ set widest 0.0
 set widest_port ""
 foreach port [get_ports bb_*] {
     if {[get_property $port direction] ne "output"} continue
-    set pin [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]
+    set net [get_nets -quiet [get_full_name $port]]
+    if {$net eq ""} continue
+    set pin [get_pins -quiet -of_objects $net -filter "direction == output"]
     if {$pin eq ""} continue
     set late  [get_property $pin arrival_max_rise]
     set early [get_property $pin arrival_min_rise]

@@ -120,24 +120,24 @@ registers on port paths, so the chip must place its clock edges at the pins
 with the block's insertion in mind. The next table gives the measured
 insertion from each clock pin to the latest dsp_clk sink at ss, and the
 arrival of the forwarded bb_clk at its pin, from the final database with its
-extracted parasitics (``make check-clock``, run 11, the signed-off ECO
-round's database).
+extracted parasitics (``make check-clock``, run 15, release 1.0.1's
+signed-off ECO round database).
 
-.. table:: Clock latency at ss (run 11)
+.. table:: Clock latency at ss (run 15)
 
    ======  ========  ===============  ===============  ==============
    Mode    Clock     Earliest sink    Latest sink      bb_clk at pin
    ======  ========  ===============  ===============  ==============
-   wide    clk_a     2.996 ns         4.432 ns         3.675 ns
-   narrow  clk_b     2.989 ns         4.425 ns         3.668 ns
-   shift   scan_clk  3.381 ns         4.817 ns         4.060 ns
+   wide    clk_a     3.051 ns         4.772 ns         3.605 ns
+   narrow  clk_b     3.060 ns         4.781 ns         3.614 ns
+   shift   scan_clk  3.390 ns         5.111 ns         3.945 ns
    ======  ========  ===============  ===============  ==============
 
 The mean clock arrival at the registers on port paths, which the port
-budgets count from, is 3.440 ns in wide, 3.438 ns in narrow and 3.814 ns in
-shift at ss (1.911, 1.911 and 2.134 ns at tt; 1.262, 1.262 and 1.402 ns at
-ff), and no such register is clocked more than 0.470 ns from that mean
-(sign-off's clocks check, run 11). The latest sinks are SRAM input registers, which the
+budgets count from, is 3.389 ns in wide, 3.400 ns in narrow and 3.718 ns in
+shift at ss (1.885, 1.892 and 2.076 ns at tt; 1.247, 1.252 and 1.366 ns at
+ff), and no such register is clocked more than 0.481 ns from that mean
+(sign-off's clocks check, run 15). The latest sinks are SRAM input registers, which the
 SRAM clock order clocks a stage after the macro pin.
 
 The latency misses the block's bound of 3.5 ns (see the README). A chip that
@@ -274,35 +274,37 @@ minimum and maximum clock tree paths. mod_data is checked against the falling
 edge of clk_a or clk_b. bb_clk is a clock-to-output arc of the mode's source
 clock. It rises only after a rising source edge and falls only after a
 falling one, but the writer fills the other transition of each bb_clk arc
-with a negative delay (-1.75 and -6.68 ns at ss in wide, run 06 database).
+with a negative delay (down to -6.74 ns at ss in wide, -8.40 ns in narrow
+and -20.07 ns in shift, run 15, ``make view-figures``).
 Those tables are deleted after writing, since a top would take them as the
 earliest bb_clk edges. A generated clock at the block's bb_clk pin finds no
 path through the model in OpenSTA, so a top times the baseband interface with
 bb_clk as this clock-to-output arc.
 
 The next table gives figures of the models at the smallest load of their
-tables (0.5 fF), from ``make views`` on the run 11 database.
+tables (0.5 fF), from ``make views`` on the run 15 database (release 1.0.1).
+Insertion is the rising maximum clock tree path of the source clock.
 
 .. table:: Model figures (ns)
 
    ======  ======  ==========  ===========  ===============
    Mode    Corner  Insertion   bb_clk rise  bb_valid output
    ======  ======  ==========  ===========  ===============
-   wide    ss      4.102       3.291        4.523
-   wide    tt      2.302       1.826        2.459
-   wide    ff      1.502       1.201        1.601
-   narrow  ss      4.097       3.285        4.517
-   narrow  tt      2.300       1.823        2.457
-   narrow  ff      1.501       1.199        1.599
-   shift   ss      4.478       3.666        4.898
-   shift   tt      2.526       2.049        2.683
-   shift   ff      1.643       1.341        1.741
+   wide    ss      4.428       3.224        4.466
+   wide    tt      2.472       1.796        2.419
+   wide    ff      1.607       1.190        1.583
+   narrow  ss      4.432       3.227        4.470
+   narrow  tt      2.475       1.799        2.422
+   narrow  ff      1.609       1.192        1.585
+   shift   ss      4.762       3.558        4.801
+   shift   tt      2.665       1.989        2.612
+   shift   ff      1.727       1.309        1.702
    ======  ======  ==========  ===========  ===============
 
-The wide model's insertion at ss (4.102 ns) lies below the clock report's
-latest sink of section 4.2 (4.432 ns). The clock report applies the mode
+The wide model's insertion at ss (4.428 ns) lies below the clock report's
+latest sink of section 4.2 (4.772 ns). The clock report applies the mode
 SDC's 5% late derate, which the writer sets aside (below); that accounts for
-about 0.2 ns of the difference, and the remaining 0.12 ns was not traced.
+about 0.22 ns of the difference, and the remaining 0.12 ns was not traced.
 
 Insertion is the maximum clock tree path of the mode's source clock. The
 models leave out the following.
@@ -312,8 +314,10 @@ models leave out the following.
   SDCs. A model written with the derates read equals one written without.
 - The earliest path. Each clock-to-output arc is the latest path at its
   corner. At ff in wide the earliest and latest rising arrivals at an
-  output's driver differ by 14 ps at most (bb_i[7], run 06 database with the
-  ff SPEF of ``make views``), which a hold check at the top does not see.
+  output's driver differ by up to 0.197 ns (bb_i[6], run 15 database with
+  the ff SPEF of ``make views``, ``make view-figures``), which a hold check
+  at the top does not see. Run 06's database gave 14 ps there; the change
+  was not traced.
 - The SRAM's corners. Its typical view serves at every corner, and the
   models carry no SRAM timing check beyond what that view gives. Paths inside
   the block, those through the SRAMs included, are in no model. They are
@@ -333,19 +337,19 @@ models leave out the following.
 6.4 Netlists and parasitics
 ---------------------------
 
-``mondego_dec.v`` holds the logic cells and the six SRAMs (78,672 instances
-in run 11) without supply ports, and leaves out the fill, tap, decap and
-antenna diode cells (321,260). The layout has no decap cells. ``mondego_dec_physical.v``
+``mondego_dec.v`` holds the logic cells and the six SRAMs (80,128 instances
+in run 15) without supply ports, and leaves out the fill, tap, decap and
+antenna diode cells (316,983). The layout has no decap cells. ``mondego_dec_physical.v``
 holds every cell, with VDD and VSS as ports and each cell's supply pins
 connected.
 
-Each SPEF holds every routed net (78,986 in run 11) with its coupling
+Each SPEF holds every routed net (80,442 in run 15) with its coupling
 capacitance.
 Coupling below 0.1 fF is grounded. The SPEF names the diodes' pins, so it
 belongs with the physical netlist, which OpenSTA annotates without a warning.
-With the logical netlist, OpenSTA warns for each diode pin (24,135 warnings
-at ff on run 06's database; not counted again for run 11) and left 389
-drivers partly annotated there. The drivers that stay
+With the logical netlist, OpenSTA warns for each diode pin (18,102 warnings
+at ff on run 15's database) and leaves 130 drivers unannotated and 454
+partly annotated there (``make view-figures``). The drivers that stay
 unannotated with either netlist have no wire (floating clock tree dummy
 loads, unused SRAM outputs and unused tie outputs).
 

@@ -9,12 +9,13 @@ Runs
 Each run that decided something has a record beside this table. Timing is at
 ss_100C_1v60 in wide mode unless the record says otherwise. Runs 05 and 06
 give the worst hold over every mode and corner, and run 11 gives the worst
-setup and hold over every mode and corner. Run 13 gives placement figures,
-since it stopped in routing. ``signoff.csv`` is written by
-``signoff run --record`` and holds the figures of run 11. ``make cell-counts``
+setup and hold over every mode and corner, as does run 15. Run 13 gives
+placement figures, since it stopped in routing. ``signoff.csv`` is written by
+``signoff run --record`` and holds the figures of run 15. ``make cell-counts``
 writes ``01_cell_counts.rst``, and ``make pictures RUN="Run 11"`` wrote the
-unit pictures ``11_placed_units.png`` and ``11_final_units.png`` (runs 06 and
-08 have their own).
+unit pictures ``11_placed_units.png`` and ``11_final_units.png`` (runs 06,
+08 and 15 have their own), and ``make tree-pictures RUN="Run 15"`` the tree
+pictures ``15_tree.png`` and ``15_tree_layout.png``.
 
 .. table:: Runs
 
@@ -64,4 +65,8 @@ unit pictures ``11_placed_units.png`` and ``11_final_units.png`` (runs 06 and
         placement                                                         (core L)
         (four-stage, gates
         at the root)
+   15   release 1.0.1:      +0.528     0         +0.120  4 (to     0      3,755,477
+        rebuilt from an                          (ff)    DRT)             (core L)
+        empty folder,
+        SIGNOFF PASS
    ===  ==================  =========  ========  ======  ========  =====  ===========

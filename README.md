@@ -204,8 +204,10 @@ checks sharing cores 13 and 14 with other runs, gave 6 passed, 0 failed in
 overflow, far-lane registers within 53% of their paths). On a clean clone of
 commit bc64d97, the last change to a file that CI reads, it gave 6 passed,
 0 failed in 24 minutes, with the flow on cores 8 to 12 and the function
-checks on cores 13 and 14. CI on the machine's 15 cores was not timed
-here. With the flow on
+checks on cores 13 and 14. On a clean clone of commit 53715bf with an empty HOME, on the
+machine's 15 cores (flow on 0 to 7, function checks on 8 to 14), it gave
+6 passed, 0 failed in 23 minutes, about 3 minutes over the 20 that the
+requirements give. With the flow on
 cores 0 to 7 by itself, global placement took 1.5 minutes and repair 10.5.
 
 `make eco-check-bad` ran the ECO round's electrical check on a development

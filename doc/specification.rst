@@ -395,10 +395,10 @@ reset follows.
 The lane and LMS clocks pass through ``sky130_fd_sc_hd__sdlclkp`` gates with
 the test enable on scan_en. A lane gate is open while the datapath runs, while
 the dsp reset is asserted, and for a ring access to its coefficient bank. The
-LMS gate is open while the datapath runs and during the dsp reset. Each gate of
-the RTL is cloned in the clock tree, one clone for each part of its branch
-(section 6.6). The clones of a gate share its enable net, so they open and
-close on the same edge, and the rule above holds for each of them.
+LMS gate is open while the datapath runs and during the dsp reset. Each gate
+stands beside the test mux and drives one buffer, which carries its branch
+(section 6.6). The enable net runs from the gate's control registers to the
+root as a data net with a whole period.
 
 6.5 SRAM clock order
 --------------------
@@ -423,11 +423,11 @@ clock path that both ends share given back.
   model's 3 ns), so the register may equally come before the pin.
 
 The tree of section 6.6 puts each SRAM port's clock pin and its read-data and
-input registers on leaves of the port's own gate clone. The pin's leaf drives
-only that clock pin and is the lightest leaf of the clone, so it comes first,
-and the input and read-data leaves follow within the ordinary spread of
-sibling leaves. A project check reads both rules after the clock tree.
-Releases up to 1.0.1 were built and checked to earlier, stricter rules
+input registers on leaves of one mid, the port's bank mid. The pin's leaf
+drives only that clock pin and is the lightest leaf of the mid, so it comes
+first, and the input and read-data leaves follow within the spread of sibling
+leaves (about 0.15 ns at ss). A project check reads both rules after the clock
+tree. Releases up to 1.0.1 were built and checked to earlier, stricter rules
 (read-data registers no later than the pin, input registers no earlier, and
 the input rule above), which imply these.
 
@@ -440,105 +440,92 @@ drives one clkbuf_16 at its pin, so that no mux gate or flop hangs on a port
 net, and scan_clk, which enters 1.1 mm from the test mux, gets a second
 buffer beside the mux.
 
-Every branch has the same four stages below the test mux: a trunk buffer
-beside the root, a head buffer at the middle of its part of the branch, a
-clock gate clone (or, in an ungated branch, a clock buffer in its place) at
-the middle of its leaves, and a leaf over its registers. A branch is one
-half of a lane, the LMS engine, or a group of at most 320 ungated registers
-split by location. The branch sizes follow from the fanout of each stage.
+Every sink has the same seven stages below the test mux. A branch is a lane,
+the LMS engine, or a group of at most 700 ungated registers split by
+location. Its clock gate (or, in an ungated branch, a clock buffer in the
+gate's place) and its branch buffer stand beside the test mux, a repeater
+halfway to the branch carries the distance, and three stages spread the clock
+over the branch. Each stage has a bounded load, so that no stage takes more
+than about 0.5 ns at ss.
 
 .. table:: Stages below the test mux
 
-   ============  ===============  ======================================  ================
-   Stage         Cell             Loads                                   Span
-   ============  ===============  ======================================  ================
-   Trunk         clkbuf_16        the heads of one branch                 root to branch
-   Head          clkbuf_16        at most 6 gate clones                   450 um half
-                                                                          perimeter
-   Gate clone    sdlclkp_4        at most 3 leaves                        300 um half
-   (or buffer)   (clkbuf_4)                                               perimeter
-   Leaf          clkbuf_16        at most 20 registers, or one macro's    300 um half
-                                  clock pins                              perimeter
-   ============  ===============  ======================================  ================
+   ==============  ===============  =====================================  ========================
+   Stage           Cell             Loads                                  Place
+   ==============  ===============  =====================================  ========================
+   Gate            sdlclkp_4, or    the branch buffer                      beside the test mux
+                   clkbuf in its
+                   place
+   Branch buffer   clkbuf_16        the repeater, at most 700 um away      beside the gate
+   Repeater        clkbuf_16        the head, at most 700 um away          halfway to the head
+   Head            clkbuf_16        at most 4 tops within 600 um half      middle of the branch
+                                    perimeter
+   Top             clkbuf_16        at most 5 mids within 450 um           middle of its mids
+   Mid             clkbuf_16        at most 5 leaves within 300 um         middle of its leaves
+   Leaf            clkbuf_16        at most 20 registers within 150 um,    middle of its registers
+                                    or one macro clock pin
+   ==============  ===============  =====================================  ========================
 
-A lane (640 registers and four macro clock pins, 429 of them in the MAC
-channel and 211 beside the banks) is split into an upper and a lower half at
-the middle of the channel, each with one head over six to eight gate clones,
-16 register leaves and the two clock pin leaves of its macro.
-The LMS engine (551 registers) has two heads. The ungated registers (front
-end 883, FIR combine 276, FIR control 219, register file 144 and the resets)
-form groups of at most 320, each with its own head.
+The gate drives only the branch buffer beside it, because an sdlclkp_4
+takes 0.86 ns at ss into the 0.15 pF of a 700 um wire and 0.41 ns into one
+buffer. The middle of lane 2 lies about 1.4 mm from the test mux, so two
+spans of 700 um reach every branch. A branch nearer the root has its
+repeater beside the branch buffer. Each SRAM port's bank mid drives the
+macro's clock pin leaf and the leaves of the port's input and read-data
+registers (section 6.5).
 
 The next table gives the stages from the clk_a pin to the latest sink, a lane
-2 register, at ss in wide mode, without the derate. The port buffer and the
-muxes are as measured in run 11 (below), where the test mux also drove seven
-trunk buffers. The trunk and the head are given as run 11 measured its trunk
-(1.4 mm to one load) and its top buffers (three loads within 450 um), plus
-the second head on the trunk. The gate clone and the leaf come from the
-kit's Liberty at their load, with the slew carried from the stage before.
+2 register, at ss in wide mode, without the derate. The port buffer, the
+muxes and the gate are as judged in run 14 for the tree with the gates at
+the root (trial R2, seven loads on the test mux). The other stages come from
+the kit's Liberty at the load of the table above, with 0.2 fF/um of wire and
+the slew carried from the stage before.
 
 .. table:: Planned stages from the clk_a pin to the latest sink (ss, wide)
 
    ===================  ==============  ====================================  =========
    Stage                Cell            Load and wire                         Delay
    ===================  ==============  ====================================  =========
-   Port buffer          clkbuf_16       rate mux gate and mux flops           0.357 ns
-   Rate mux             two nand2_4     test mux gate                         0.295 ns
-   Test mux             nand2_4,        seven trunk buffers                   0.352 ns
+   Port buffer          clkbuf_16       rate mux gate and mux flops           0.376 ns
+   Rate mux             two nand2_4     test mux gate                         0.302 ns
+   Test mux             nand2_4,        seven gates and buffers beside it     0.341 ns
                         nand2_8
-   Trunk                clkbuf_16       1.3 mm to lane 2, two heads           0.400 ns
-   Head                 clkbuf_16       up to six gate clones within 450 um   0.480 ns
-   Gate clone           sdlclkp_4       three leaves, about 0.075 pF          0.620 ns
-   Leaf                 clkbuf_16       20 registers within 300 um, 0.37 ns   0.470 ns
-                                        of input slew
-   Sum                                                                        2.974 ns
+   Gate                 sdlclkp_4       one clkbuf_16 beside it               0.334 ns
+   Branch buffer        clkbuf_16       700 um, 0.15 pF, 0.12 ns input slew   0.390 ns
+   Repeater             clkbuf_16       700 um, 0.15 pF, 0.25 ns input slew   0.450 ns
+   Head                 clkbuf_16       four tops, 0.19 pF                    0.490 ns
+   Top                  clkbuf_16       five mids, 0.16 pF                    0.480 ns
+   Mid                  clkbuf_16       five leaves, 0.12 pF                  0.430 ns
+   Leaf                 clkbuf_16       20 registers, 0.12 pF                 0.400 ns
+   Sum                                                                        3.993 ns
    ===================  ==============  ====================================  =========
 
-With every stage taken from the Liberty at its lumped load, as the review of
-this plan did, the trunk (two clkbuf_16 in parallel, 0.46 ns) and the head
-(0.56 ns) are slower and the sum is 3.11 ns. Routing added 0.3 to 0.4 ns to
-the placement estimate of the latest sink in runs 08 to 11, so the routed
-insertion is planned at 3.3 to 3.5 ns against the 3.5 ns bound, with little
-margin. The first draft of this plan (five leaves on a clone, four clones on
-a head) was estimated at 2.97 ns with the leaf at run 11's 0.37 ns, and its
-review (design review, section 3, K1 and K2) found 3.62 ns once the slew out
-of the gate clone was carried into the leaf. The cells, fanouts and the
-balance are therefore chosen on trees judged on the placed database with
-global-route parasitics (``make judge-tree``) before a tree is built, and a
-structure whose judged insertion does not stay under about 3.1 ns is not
-routed. Judged so in run 14, the four-stage structure gave 4.86 ns at best,
-because one trunk cannot drive the heads of a lane over 1.3 mm, and it was
-not routed. A trial of the previous tree with each gate and its head buffer
-at the root and the SRAM input leaves level with the macro leaf (run 14, R2)
-gave 4.24 ns and 1.20 ns of skew, no better than the released tree judged
-the same way, and was not routed either. In narrow mode the path is the same from the clk_b pin. In shift mode
-scan_clk passes its port buffer and the buffer beside the test mux (0.34 to
-0.39 ns more than clk_a), so its insertion is about 3.3 ns on placement
-estimates, which no bound limits.
+The sum misses the 3.5 ns bound before routing adds its 0.3 to 0.4 ns. The
+bound leaves about 2.5 ns below the test mux, and a branch needs a gate, at
+least one stage for every 700 um of distance and three stages to reach 640
+registers at the leaf's 20, each about 0.4 ns at ss with the loads that keep
+the slew under 0.3 ns. No structure built from the kit's clock cells at this
+floorplan's distances was found that sums to 3.1 ns. The structure is built
+for the skew bound. Every sink has the same stages, so the skew is the
+spread of one stage at each level, about 0.1 ns for the leaves and mids and
+0.15 ns for the branches after the balance, 0.35 ns against the 0.6 ns
+bound. The earliest sink is a front end register 0.2 mm from the root. Its
+branch has the same seven stages over short wires and would come about
+0.5 ns ahead, so the cell in its gate's place and its repeater are chosen
+from clkbuf_2, clkbuf_4, clkbuf_8, clkdlybuf4s25_1 and clkdlybuf4s50_1
+(0.67 or 0.99 ns at ss) to bring the branch's middle closest to the latest
+branch's. No clock net has more than 0.6 ns of slew at ss. Routing adds most
+to the long branches, so the balance is made on global-route parasitics in
+the clock stage and read again on the routed database.
 
-The earliest sink is a front end register 0.2 mm from the root. With the
-same cells its branch comes about 0.5 ns ahead of the latest. A short branch
-therefore takes a clock delay cell (clkdlybuf4s25_1 or clkdlybuf4s50_1, 0.67
-or 0.99 ns at ss with about 0.3 ns of slew) in its trunk's place, and the
-cell in the gate's place of each ungated branch (clkbuf_4, 8 or 16) is then
-chosen to bring the branch's middle closest to the latest one. No clock net
-has more than 0.6 ns of slew at ss. Routing adds most to the long branches,
-so the balance is made on global-route parasitics in the clock stage and
-read again on the routed database. The planned skew is the leaf spread of
-one clone (0.14 ns in run 11) and the head spread (0.2 ns), 0.34 ns against
-the 0.6 ns bound.
-
-A gate clone stands beside its leaves and the head carries the distance, so
-the gate drives about 0.075 pF (0.62 ns). In run 11 one gate stood at the
-registers that drive its enable and drove a long wire to its head buffer
-(0.90 ns). The enable net runs to the twelve to sixteen clones of its gate as
-a data net with a whole period.
-
-Each SRAM port has a clone of its own, and two beside each other for a
-coefficient bank's port 0 (74 registers). The port's clock pin gets a leaf of
-its own, and the port's input and read-data registers the other leaves of the
-same clone or clones (section 6.5). The shared clone output is where the two clock paths
-part, so only the two leaf stages differ between a pin and its registers.
+Trees are judged on the placed database with global-route parasitics
+(``make judge-tree``) before a tree is routed. Judged so in run 14, the
+four-stage tree with cloned gates gave 4.86 ns at best, because one trunk
+cannot drive the heads of a lane over 1.3 mm, and the previous tree with each
+gate and its head buffer at the root gave 4.24 ns and 1.20 ns of skew. In
+narrow mode the path is the same from the clk_b pin. In shift mode scan_clk
+passes its port buffer and the buffer beside the test mux (0.34 to 0.39 ns
+more than clk_a), which no insertion bound limits.
 
 bb_clk has a clock buffer at its pin, fed from the input or the output net of
 the ungated leaf nearest the baseband pins, whichever brings it nearer the
@@ -548,12 +535,13 @@ legalisation.
 The budget of 0.667 ns between the 6.67 ns half period and the 6.0 ns phase
 bound is met with margin, because the tree's buffers have nearly equal rise
 and fall delays and the two NAND stages of each mux cancel part of each
-other's distortion. With four stages below the test mux instead of up to
-seven, the distortion is smaller than in run 11 (6.525 ns at ss).
+other's distortion. The tree has seven stages below the test mux, as the
+previous tree had to its latest sink (6.525 ns at ss in run 11).
 
 Clock nets may use met1 to met4. A clkbuf_16 gives 150 ps of slew at tt with
-about 130 fF, and the heads and clones stay under 0.16 pF. The trunk wires and
-the scan_clk wire are routed at twice the width and spacing on met3 and met4.
+about 130 fF, and the stages stay under 0.2 pF. The branch buffer and
+repeater wires and the scan_clk wire are routed at twice the width and
+spacing on met3 and met4.
 
 The tree of releases 1.0 and 1.0.1 had ten stages from the clk_a pin to its
 latest sink, with a head, a top, a mid and, below a bank mid, a macro leaf

@@ -139,7 +139,7 @@ $(STAMPS)/place.done: $(STAMPS)/place.sum $(STAMPS)/floorplan.done
 	@mkdir -p $(REPORTS)
 	status=0; for mode in flow wide narrow shift; do \
 	    MONDEGO_MODE=$$mode MONDEGO_RESULTS=$(RESULTS) MONDEGO_REPORTS=$(REPORTS) MONDEGO_SRAM_LIB=$(SRAM_LIB) \
-	    PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd MONDEGO_FLOW=$(FLOW) \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd MONDEGO_FLOW=$(FLOW) MONDEGO_CONGESTION=$(PLACE_TIMING) \
 	        $(OPENROAD) $(FLOW)/checks.tcl > $(REPORTS)/checks_$$mode.log 2>&1 || status=1; \
 	    tail -n 2 $(REPORTS)/checks_$$mode.log; \
 	done; \
@@ -283,7 +283,7 @@ early: $(STAMPS)/place.done
 # corner of the L (signoff --early), and a chain one flop short (the
 # floorplan check). Run by hand, not in CI.
 FLOW_BAD := build/flow_bad
-CHECKS_ENV = MONDEGO_REPORTS=$(FLOW_BAD) MONDEGO_SRAM_LIB=$(SRAM_LIB) PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd MONDEGO_FLOW=$(FLOW)
+CHECKS_ENV = MONDEGO_REPORTS=$(FLOW_BAD) MONDEGO_SRAM_LIB=$(SRAM_LIB) PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd MONDEGO_FLOW=$(FLOW) MONDEGO_CONGESTION=$(PLACE_TIMING)
 
 $(FLOW_BAD)/%/3_place.odb: $(STAMPS)/place.done tests/flow_checks/bad_inputs.tcl
 	@mkdir -p $(@D)

@@ -172,10 +172,16 @@ if {$mode eq "flow"} {
         fail "check_placement: $message"
     }
 
-    # Congestion, by a global route with the flow's own layer settings
-    source $::env(MONDEGO_FLOW)/route.tcl
-    if {[catch {global_route -verbose -congestion_report_file $reports/congestion.rpt} message]} {
-        fail "global route overflows: $message"
+    # Congestion, by a global route with the flow's own layer settings. A
+    # placement without the timing-driven passes (CI) is not routed, since
+    # its congestion says nothing of the flow's and the route takes 3 minutes.
+    if {$::env(MONDEGO_CONGESTION)} {
+        source $::env(MONDEGO_FLOW)/route.tcl
+        if {[catch {global_route -verbose -congestion_report_file $reports/congestion.rpt} message]} {
+            fail "global route overflows: $message"
+        }
+    } else {
+        puts "congestion route skipped: placement without timing-driven passes"
     }
 
     write_def $reports/3_place.def

@@ -170,7 +170,7 @@ It runs, with a count of passed and failed steps at the end:
   placement (`make place PLACE_TIMING=0`), which ends with the placement
   checks (an unconstrained endpoint, a constraint that matches nothing, an
   illegal macro, including one in the notch, or an unconnected supply fails
-  it, as does a global route that overflows);
+  it);
 - `make early` (`signoff run --early` on the placed database) and
   `make check-floorplan` (the placed design and the flow's settings against
   the floorplan and scan targets), both on that database.
@@ -180,8 +180,10 @@ CI places with the timing-driven passes of global placement off
 buffers as the flow does ahead of those passes). Those passes took 28 of run
 11's 42 minutes of placement. Otherwise CI uses the flow's own floorplan,
 settings and constraints, and `make signoff` places with the passes on. The
-setting is part of the placement stage's stamp, so a CI placement is never
-taken for the signed-off one.
+placement checks skip their congestion route in CI (3.5 minutes), since the
+congestion of a placement without those passes says nothing of the flow's,
+and print that they did. The setting is part of the placement stage's stamp,
+so a CI placement is never taken for the signed-off one.
 
 Each CI step was seen to fail on a faulty copy of its input by `make
 flow-checks-bad`, run by hand on the placed database of a CI run of commit

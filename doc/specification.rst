@@ -705,8 +705,8 @@ and the ring and scan pins on the top edge.
 9.3 Timing budgets
 ------------------
 
-The budgets below take the insertion delay of 3.5 ns from the clock pin and a
-clock-to-output time of 0.6 ns at the slow corner.
+The budgets below take the insertion delay bound of 3.5 ns from the clock pin
+and the clock-to-output time of sdfxtp_1 at the slow corner (0.84 ns).
 
 .. table:: Budgets in wide mode
 
@@ -717,8 +717,8 @@ clock-to-output time of 0.6 ns at the slow corner.
    flop                         3.5 = 10.2 ns after the pin's rising edge,
                                 5.5 ns after the latest arrival (4.7 ns) and
                                 4.1 ns before the next word (14.3 ns)
-   mod_tune to the modulator    3.5 + 0.6 + 0.5 ns of wire and buffer is
-                                4.6 ns against 13.333 - 4.7 - 0.4 = 8.2 ns
+   mod_tune to the modulator    3.5 + 0.84 + 0.5 ns of wire and buffer is
+                                4.84 ns against 13.333 - 4.7 - 0.4 = 8.2 ns
    SRAM read                    half a period (6.67 ns) from the falling edge
                                 to the read-data register, an estimate on a
                                 typical-only model
@@ -727,4 +727,7 @@ clock-to-output time of 0.6 ns at the slow corner.
    ===========================  ==============================================
 
 A rising-edge capture of mod_data would need 2.6 ns of hold delay on each bit,
-so the falling edge is used.
+so the falling edge is used. The released tree misses the insertion bound
+(4.78 ns at its latest sink in run 15). At that insertion the falling edge
+comes 2.9 ns before the next word, and mod_tune needs 6.1 ns against 8.2 ns,
+so both budgets still hold. Sign-off times both on the routed tree.

@@ -184,3 +184,65 @@ judged on the placed database (``make judge-tree``) before the tree is built.
      - low
      - The budgets of 9.3 keep their margins with 0.84 ns. The 635 registers are on ring_clk (504) or on the source clocks above the test mux (mux flops). The shift figure is restated as placed. SRAM contents are not kept across scan, and the integration notes (section 5) say that the coefficient banks must be loaded again after a scan test.
      - ``make check-clock`` in shift, ``test=scan``
+
+4 Review of the seven-stage dsp_clk tree
+========================================
+
+The third tree of section 6.6 of the specification (the same seven stages
+below the test mux for every sink, gates at the root, one repeater for the
+distance, the SRAM port leaves under one bank mid) was reviewed before it
+was judged, by a reviewer who read only the requirements and the
+specification. The reviewer worked the cases through with the kit's Liberty
+at ss, ff and tt, carrying each stage's slew into the next with 0.2 fF/um of
+wire. Every figure in the table is the reviewer's estimate, not a
+measurement. The findings are listed in the next table.
+
+.. list-table:: Review of the seven-stage tree
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - K8
+     - A lane 2 register at ss in wide mode takes 4.03 ns before routing (plan 3.99 ns), 4.23 ns with the 5% late derate and about 4.5 ns routed. Shorter trees with the root at the inner corner also miss 3.5 ns before routing: six stages without the top level 3.66 ns, five stages with one 1.49 mm trunk 3.53 to 3.62 ns.
+     - high
+     - Accepted as unmet. The insertion bound stays in ``signoff/pending`` with the best figure of the three structures and this cause.
+     - ``make judge-tree`` (run 17), ``make check-clock`` on the released tree
+   * - K9
+     - The planned skew of 0.35 ns is not credible. Light against heavy tops, mids and leaves spread one branch by 0.40 ns at ss. Lane 1 (0.89 mm) comes 0.22 ns ahead of lane 2, because only the earliest branch has balance cells. A lane 2 heavy leaf against a lane 1 light sink is 0.61 ns apart at ss before routing, 0.89 ns with 5% OCV.
+     - high
+     - Every branch, the lanes and the LMS engine included, is balanced through the cell of its repeater, and the balance is judged over all sinks at ss.
+     - ``make judge-tree`` (run 17)
+   * - K10
+     - Each clkbuf_16 rises about 27 ps slower than it falls, so the high phase at lane 2 is 6.50 ns at ss, 6.12 ns under a pulse-width check with 5% OCV on opposite edges, and 1% of duty error at the pins costs 0.13 ns more.
+     - medium
+     - None in the tree, which was not routed. The rate switch test reads the shortest phase at the sinks with SDF at ss and ff on the routed tree (6.523 ns at ss in run 15). The integration notes give the bound for a 50% duty cycle at the pins.
+     - ``make switch-sdf``, ``make check-clock`` phase
+   * - K11
+     - The macro's Liberty limits addr0, addr1 and wmask0 to 0.04 ns of slew, which no kit driver meets (buf_16 gives 0.060 ns at ss), so 120 pins fail at ss.
+     - medium
+     - None in the tree. As in K4, the flow and sign-off use a run-time copy of the Liberty without that limit, the SDC bounds the pins at 1.5 ns, and the sign-off configuration names them with that reason.
+     - Sign-off electrical and macros checks
+   * - K12
+     - A coefficient bank's port 0 faces the 62 um gap at the band edge, so under the 150 um leaf rule it needs about six leaves, one more than a mid drives. Split over two mids, the input rule keeps 0.124 ns at ff against its 0.1 ns.
+     - low
+     - A port may span sibling mids under one top. The SRAM order check already takes the latest common point of the pin's and the register's clock paths.
+     - ``make check-sram-order`` on a routed tree (not run for this structure)
+   * - K13
+     - The budgets of section 9.3 use 3.5 ns of insertion and 0.6 ns of clock-to-output (sdfxtp_1 gives 0.73 to 0.84 ns at ss), so their margins are overstated for the tree as built.
+     - low
+     - Section 9.3 now uses 0.84 ns and gives the margins at the released tree's 4.78 ns (2.9 ns before the next mod_data word, mod_tune 6.1 ns against 8.2 ns).
+     - Sign-off hold and port budgets at ss and ff
+   * - K14
+     - Two spans of 700 um reach a branch middle within 1.4 mm, but lane 2 lies about 1.49 mm from the root and the left leg's far corner 2.2 mm.
+     - low
+     - The repeater stands halfway to the head, so lane 2's spans are about 745 um. The judged figures include them.
+     - ``make judge-tree`` (run 17)
+   * - K15
+     - Between branches, a lane 2 heavy leaf against a lane 1 light sink is 0.38 ns apart at ff with OCV, so a scan hop from Q to SCD keeps about -0.16 ns of hold.
+     - low
+     - The flow's hold repair after the tree and in the ECO round covers such paths, as it does for the released tree.
+     - Sign-off hold at ff

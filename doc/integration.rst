@@ -68,7 +68,11 @@ clk_a and clk_b come from one synthesizer with the modulator's data, and at
 most one of them needs to run: the block switches between them on a write of
 RATE_SELECT over the ring, and forces a stopped outgoing clock off after
 1.6 us. ring_clk must run whenever the block is powered, since the rate mux
-controller uses it. scan_clk runs only during a scan load.
+controller uses it. scan_clk runs only during a scan load. The 6.0 ns bound on
+the shortest dsp_clk phase holds for clk_a and clk_b with a 50% duty cycle at
+the pins. Each 1% of duty error takes about 0.13 ns (clk_a) or 0.17 ns (clk_b)
+from the margin at ss, which was 0.43 ns in run 15 (shortest phase at the
+sinks 6.435 ns).
 
 bb_clk is the block's dsp_clk, forwarded. The baseband captures bb_i, bb_q and
 bb_valid on the rising edge of bb_clk, with 6.7 ns (wide) or 8.3 ns (narrow)

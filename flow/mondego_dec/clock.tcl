@@ -37,7 +37,7 @@ proc clock_cell {inst} {
 if {![info exists mondego_tree]} {
     source $::env(MONDEGO_FLOW)/legalize.tcl
     source $::env(MONDEGO_FLOW)/tree.tcl
-    if {[info exists ::env(MONDEGO_TREE)] && $::env(MONDEGO_TREE) in {four root}} {
+    if {[info exists ::env(MONDEGO_TREE)] && $::env(MONDEGO_TREE) in {four root repeat}} {
         source $::env(MONDEGO_FLOW)/tree_$::env(MONDEGO_TREE).tcl
     }
 

@@ -14,11 +14,11 @@ set_global_routing_layer_adjustment met4 0.10
 # came 0.17 ns earlier on global-route parasitics (run 09 trials).
 set_routing_layers -signal met1-met4 -clock met1-met4
 
-# Trunk wires at twice the width and spacing, for their resistance and
-# coupling over up to 1.4 mm
+# Trunk, branch and repeater wires at twice the width and spacing, for their
+# resistance and coupling over up to 1.4 mm
 create_ndr -name trunk_rule -width {met3:met4 0.6} -spacing {met3:met4 0.6}
 foreach net [[ord::get_db_block] getNets] {
-    if {[regexp {^(dsp_clk_trunk_\d+|scan_clk_root)$} [$net getName]]} {
+    if {[regexp {^(dsp_clk_(trunk|branch|repeat)_\d+|scan_clk_root)$} [$net getName]]} {
         assign_ndr -ndr trunk_rule -net [$net getName]
     }
 }

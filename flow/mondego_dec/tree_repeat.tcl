@@ -4,9 +4,9 @@
 
 # Sourced after tree.tcl when MONDEGO_TREE is "repeat". Every sink has the
 # same seven stages below the test mux: gate, branch buffer, repeater, head,
-# top, mid and leaf (specification 6.6). Each branch has one head. The spans
-# of the leaves, mids and tops are wider than the plan's 150, 300 and 450 um,
-# and a lane's head still drives 9 to 11 tops, more than the plan's four.
+# top, mid and leaf. Each branch has one head. The spans of the leaves, mids
+# and tops are wider than the plan's 150, 300 and 450 um, and a lane's head
+# still drives 9 to 11 tops, more than the plan's four.
 
 # ------------------------------------------------------------------------------
 # Settings

@@ -522,7 +522,15 @@ Trees are judged on the placed database with global-route parasitics
 (``make judge-tree``) before a tree is routed. Judged so in run 14, the
 four-stage tree with cloned gates gave 4.86 ns at best, because one trunk
 cannot drive the heads of a lane over 1.3 mm, and the previous tree with each
-gate and its head buffer at the root gave 4.24 ns and 1.20 ns of skew. In
+gate and its head buffer at the root gave 4.24 ns and 1.20 ns of skew.
+Judged in run 17, the seven-stage tree of this section gave 5.17 ns and
+1.27 ns at best, against 4.42 ns and 1.38 ns for the tree with the gates at
+the root on the same placement. Its stages above the head came out as
+planned, but global routing takes the nets below the head round lane 1's
+macros (1.08 ns of slew on one bank mid net), and the LMS branch stays
+0.39 ns early with the slowest repeater cell that keeps the slew limit. It
+was not routed. None of the three structures meets either bound, and the
+releases keep the ten-stage tree described next. In
 narrow mode the path is the same from the clk_b pin. In shift mode scan_clk
 passes its port buffer and the buffer beside the test mux (0.34 to 0.39 ns
 more than clk_a), which no insertion bound limits.

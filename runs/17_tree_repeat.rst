@@ -102,6 +102,14 @@ clk_a pin).
            1.076 ns at lanes1_lane_gate_read_3_0_buffer on lanes1_lane_gate_bank_3
    wide    insertion  5.168 ns  skew  1.267 ns  shortest phase  6.276 ns
 
+.. figure:: 17_tree.png
+
+   The dsp_clk tree of trial N by level on its clock stage database, with
+   flight lines from each driver (``tree_dump.tcl`` and ``tree_picture.py``
+   run by hand on that database and a DEF written from it). Levels 1 to 4
+   are the gates, branch buffers, repeaters and heads, 5 the tops, 6 the
+   mids and bank mids, 7 the leaves.
+
 Cause
 -----
 
@@ -177,3 +185,7 @@ What was not run
   final settings.
 - Whether the clock stage's global route for the balance leaves route guides
   in the clock stage's database was not checked.
+- The tree dump first counted 354 of the 475 cells, because its cell
+  pattern missed the clock delay cells (clkdlybuf4s50_1) in the gates'
+  places, and the picture left the ungated branches out. The pattern was
+  fixed before the picture was taken.

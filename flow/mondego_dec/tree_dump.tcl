@@ -46,7 +46,7 @@ set roots [list \
 # Buffers, inverters and clock gates are passed. Flop clock pins and macro
 # pins are sinks, and so is any other cell or output port that a clock net
 # reaches. Antenna diodes are skipped.
-set tree_cells {__(clkbuf|clkdlybuf|clkinv|inv|buf|bufinv|bufbuf|dlygate|dlymetal|sdlclkp|dlclkp)_}
+set tree_cells {__(clkbuf|clkdlybuf4s[0-9]+|clkinv|inv|buf|bufinv|bufbuf|dlygate4sd[0-9]|dlymetal6s[0-9]s|sdlclkp|dlclkp)_}
 set rows    {}
 set visited [dict create]
 set stages  [dict create]

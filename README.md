@@ -186,31 +186,31 @@ and print that they did. The setting is part of the placement stage's stamp,
 so a CI placement is never taken for the signed-off one.
 
 Each CI step was seen to fail on a faulty copy of its input by `make
-flow-checks-bad`, run by hand on the placed database of a CI run of commit
-3f58a83 (`PLACE_TIMING=0`):
+flow-checks-bad PLACE_TIMING=0`, run by hand on the placed database of a CI
+run of commit f5b468c:
 
 | Step | Faulty input | Result |
 |---|---|---|
 | Placement checks | wide mode SDC with `set_false_path -to [get_pins u_fir_control/no_such_register/D]` | FAIL on STA-0363 (pin not found) and STA-0473 (no valid objects) |
-| Placement checks | lane 2's delay bank moved to (1500, 300) um, in the notch | FAIL: the macro lies outside the die outline, and the grid and global route fail |
+| Placement checks | lane 2's delay bank moved to (1500, 300) um, in the notch | FAIL: the macro lies outside the die outline (in the notch), and the grid check fails (PSM-0069) |
 | Placement checks | VPWR of one LMS cell disconnected | FAIL: one supply pin unconnected |
-| `make early` | every tap cell below (600, 900) um removed | SIGNOFF FAIL on placement (taps: 6,979 cells over 15 um from a tap) |
+| `make early` | every tap cell below (600, 900) um removed | SIGNOFF FAIL on placement (taps: 6,975 cells over 15 um from a tap) |
 | `make check-floorplan` | one flop taken out of chain 4 | FAIL: 4,447 of 4,448 scan flops in a chain |
 
-That CI placement also failed the floorplan check's far-lane rule on
-far_write (65% of its path), which found a fault of the far-lane step (it
-counted the clock pin as fan-in), fixed in commit b936322. `.ci/run` on a
-clean clone of commit 295e67b with an empty HOME, the flow and the function
-checks sharing cores 13 and 14 with other runs, gave 6 passed, 0 failed in
-23 minutes (placement +0.524 ns wide at ss on placement estimates, no
-overflow, far-lane registers within 53% of their paths). On a clean clone of
-commit bc64d97, the last change to a file that CI reads, it gave 6 passed,
-0 failed in 24 minutes, with the flow on cores 8 to 12 and the function
-checks on cores 13 and 14. On a clean clone of commit 53715bf with an empty HOME, on the
-machine's 15 cores (flow on 0 to 7, function checks on 8 to 14), it gave
-6 passed, 0 failed in 23 minutes, about 3 minutes over the 20 that the
-requirements give. With the flow on
-cores 0 to 7 by itself, global placement took 1.5 minutes and repair 10.5.
+The same table on commit 3f58a83, before the congestion route was left out
+of CI, gave the same failures, with the global route failing as well on the
+macro in the notch. That CI placement also failed the floorplan check's
+far-lane rule on far_write (65% of its path), which found a fault of the
+far-lane step (it counted the clock pin as fan-in), fixed in commit b936322.
+
+`.ci/run` on a clean clone of commit f5b468c with an empty HOME gave 6
+passed, 0 failed in 20 minutes 18 seconds, with the flow and the function
+checks sharing three cores (12 to 14) beside a release build on cores 0 to
+7 (placement +0.524 ns wide at ss on placement estimates, far-lane registers
+within 53% of their paths). Before the congestion route was left out, a
+clean clone of commit 53715bf on the machine's 15 cores (flow on 0 to 7,
+function checks on 8 to 14) took 23 minutes, of which global placement took
+1.5 minutes, its repair 10.5 minutes and the placement checks 4 minutes.
 
 `make eco-check-bad` ran the ECO round's electrical check on a development
 build's routed database before its ECO round: it failed at ss (80 pins over

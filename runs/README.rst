@@ -9,9 +9,10 @@ Runs
 Each run that decided something has a record beside this table. Timing is at
 ss_100C_1v60 in wide mode unless the record says otherwise. Runs 05 and 06
 give the worst hold over every mode and corner, and run 11 gives the worst
-setup and hold over every mode and corner, as does run 15. Run 13 gives
+setup and hold over every mode and corner, as do runs 15 and 16. Run 13 gives
 placement figures, since it stopped in routing. ``signoff.csv`` is written by
-``signoff run --record`` and holds the figures of run 15. ``make cell-counts``
+``signoff run --record`` and holds the figures of run 15, which run 16
+repeated exactly. ``make cell-counts``
 writes ``01_cell_counts.rst``, and ``make pictures RUN="Run 11"`` wrote the
 unit pictures ``11_placed_units.png`` and ``11_final_units.png`` (runs 06,
 08 and 15 have their own), and ``make tree-pictures RUN="Run 15"`` the tree
@@ -69,4 +70,12 @@ pictures ``15_tree.png`` and ``15_tree_layout.png``.
         rebuilt from an                          (ff)    DRT)             (core L)
         empty folder,
         SIGNOFF PASS
+   16   release 1.0.1 in    +0.528     0         +0.120  4 (to     0      3,755,477
+        one run from an                          (ff)    DRT)             (core L)
+        empty folder at
+        f0dd8f3, SIGNOFF
+        PASS
+   17   tree trials on      not timed  -         -       -         -      3,755,477
+        placement (seven                                                  (core L)
+        stages, repeater)
    ===  ==================  =========  ========  ======  ========  =====  ===========

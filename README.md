@@ -14,24 +14,22 @@ scan shift modes.
 
 ![Routed layout by unit](runs/15_final_units.png)
 
-The picture is the routed layout of run 15 (release 1.0.1), cells coloured by unit: the three
+The picture is the routed layout of release 1.0.1 (runs 15 and 16, the same layout), cells coloured by unit: the three
 lanes in their columns around their SRAM pairs, the front end at the inner
 corner, the FIR combine by the baseband pins on the left edge, the ring node
 at the top left and the LMS engine in the left leg.
 
-**Status: release 1.0.1 (run 15) is signed off: SIGNOFF PASS.** Its
-layout was built by `make signoff` from an empty build folder on 8 threads
-pinned to cores 0 to 7. The build started at commit ad4c781 and went on
-from the routing stage at commit 5d92750, after two fixes to that stage's
-settings, so it is the layout that 5d92750 gives from an empty folder (the
-earlier stages' stamps hash content that those fixes leave unchanged).
-`signoff run --record` on it renewed `runs/signoff.csv` (SIGNOFF PASS, 29
-checks passed), and `signoff run` at commit 28b3427, the release commit,
-gave SIGNOFF PASS (30 checks passed, the record among them; frozen, rebuilt, levels and faults not applicable). Every project check but one passed. The dsp_clk insertion
-(4.772 ns wide, 4.781 ns narrow, against 3.5 ns) and skew (1.721 ns against
-0.6 ns) of specification 6.6 are missed, and stand in `signoff/pending`
-after three tree structures (runs 07 to 14). Release 1.0 (run 11) is
-withdrawn, since its rebuild (run 12) failed sign-off.
+**Status: release 1.0.1 (commit f0dd8f3, run 16) is signed off: SIGNOFF
+PASS.** `make signoff` ran once, without a restart, from an empty build
+folder at commit f0dd8f3 on 8 threads pinned to cores 0 to 7, and gave
+SIGNOFF PASS (30 checks passed, the record among them; frozen, rebuilt,
+levels and faults not applicable). Its layout is run 15's, line for line.
+Every project check but one passed. The dsp_clk insertion (4.772 ns wide,
+4.781 ns narrow, against 3.5 ns) and skew (1.721 ns against 0.6 ns) of
+specification 6.6 are missed, and stand in `signoff/pending` after three
+tree structures (runs 07 to 15, 14 and 17), none of which came within
+0.7 ns of the insertion bound. Release 1.0 (run 11) is withdrawn, since its
+rebuild (run 12) failed sign-off. Release 1.1 has not been made.
 
 ## RTL freeze
 
@@ -51,9 +49,9 @@ integration notes also state.
 
 ## Targets and results
 
-Bench and layout figures come from run 15, release 1.0.1: the layout at
-commit 5d92750, the project's checks by its `make signoff`, and `signoff
-run` at commit 28b3427. Timing is the worst over the three modes and
+Bench and layout figures come from run 16, release 1.0.1: `make signoff`
+from an empty build folder at commit f0dd8f3 on 8 threads. Its layout and
+every figure equal those of run 15, the release's first build. Timing is the worst over the three modes and
 corners unless stated. Run 11, the withdrawn release 1.0, gave setup
 +0.998 ns, port skew 0.470 ns, clock slew 121 ps and the dsp_clk figures
 named below.
@@ -63,35 +61,40 @@ named below.
 | Output interval, wide | at most 16 cycles, every interval exactly 16 | 16 | bench, test=wide |
 | Output interval, narrow | at most 32, every interval exactly 32 | 32 | bench, test=narrow |
 | Tuning loop, window end to mod_tune | at most 7 cycles | 4 | bench, test=wide |
-| Rate switch recovery | at most 4,096 cycles | 1,647 cycles (final netlist with SDF, ss and ff) | make switch-sdf, run 15 |
-| Shortest dsp_clk phase in the switch | at least 6.0 ns | 6.523 ns (final netlist with SDF, ss) | make switch-sdf, run 15 |
-| Line and branch coverage | at least 90% | 99.6% lines, 99.1% branches | signoff coverage, run 15 |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 16 of 20 (15 and 103 caught by make check-gates only) | signoff mutants, run 15 |
+| Rate switch recovery | at most 4,096 cycles | 1,647 cycles (final netlist with SDF, ss and ff) | make switch-sdf, run 16 |
+| Shortest dsp_clk phase in the switch | at least 6.0 ns | 6.523 ns (final netlist with SDF, ss) | make switch-sdf, run 16 |
+| Line and branch coverage | at least 90% | 99.6% lines, 99.1% branches | signoff coverage, run 16 |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 16 of 20 (15 and 103 caught by make check-gates only) | signoff mutants, run 16 |
 | Cells | about 37,000 | 35,779 at area mapping, 78,275 in the flow's synthesis | make cell-counts, signoff size |
-| Setup, every mode and corner | no negative slack | +0.528 ns worst (wide, ss) | signoff slack, run 15 |
-| Hold, every mode and corner | no negative slack | +0.120 ns worst (ff) | signoff slack, run 15 |
-| Port skew (sign-off) | at most 0.5 ns | 0.481 ns (ss) | signoff clocks, run 15 |
-| Clock slew at tt (sign-off) | at most 150 ps | 136 ps | signoff clocks, run 15 |
-| Slew, capacitance, fanout | the kit's limits | met at every corner | signoff electrical, run 15 |
-| dsp_clk insertion, wide and narrow | at most 3.5 ns | 4.772 ns wide, 4.781 narrow (missed; run 11 4.432 and 4.425) | make check-clock, run 15 |
-| dsp_clk skew, every mode | at most 0.6 ns | 1.721 ns (missed; run 11 1.436) | make check-clock, run 15 |
-| Shortest phase at the sinks | at least 6.0 ns | 6.435 ns | make check-clock, run 15 |
-| SRAM clock order (specification 6.5) | every margin at least 0, inputs 0.1 ns after the pin | +0.047 ns worst (read, ff); inputs 0.183 ns | make check-sram-order, run 15 |
-| Scan shift, every chain | exact stitched length | all nine chains exact (493 to 503 flops) | make check-scan, run 15 |
-| IR drop per rail | at most 3% | 0.056% on each rail | signoff ir, run 15 |
-| Power, wide workload | reported | 101.6 mW (tt) | signoff power, run 15 |
-| Antenna | the kit's rules | no net over | signoff antenna, run 15 |
-| DRC and LVS | clean | clean (SRAMs as the kit's black boxes) | signoff drc, lvs, run 15 |
+| Setup, every mode and corner | no negative slack | +0.528 ns worst (wide, ss) | signoff slack, run 16 |
+| Hold, every mode and corner | no negative slack | +0.120 ns worst (ff) | signoff slack, run 16 |
+| Port skew (sign-off) | at most 0.5 ns | 0.481 ns (ss) | signoff clocks, run 16 |
+| Clock slew at tt (sign-off) | at most 150 ps | 136 ps | signoff clocks, run 16 |
+| Slew, capacitance, fanout | the kit's limits | met at every corner | signoff electrical, run 16 |
+| dsp_clk insertion, wide and narrow | at most 3.5 ns | 4.772 ns wide, 4.781 narrow (missed; run 11 4.432 and 4.425) | make check-clock, run 16 |
+| dsp_clk skew, every mode | at most 0.6 ns | 1.721 ns (missed; run 11 1.436) | make check-clock, run 16 |
+| Shortest phase at the sinks | at least 6.0 ns | 6.435 ns | make check-clock, run 16 |
+| SRAM clock order (specification 6.5) | every margin at least 0, inputs 0.1 ns after the pin | +0.047 ns worst (read, ff); inputs 0.183 ns | make check-sram-order, run 16 |
+| Scan shift, every chain | exact stitched length | all nine chains exact (493 to 503 flops) | make check-scan, run 16 |
+| IR drop per rail | at most 3% | 0.056% on each rail | signoff ir, run 16 |
+| Power, wide workload | reported | 101.6 mW (tt) | signoff power, run 16 |
+| Antenna | the kit's rules | no net over | signoff antenna, run 16 |
+| DRC and LVS | clean | clean (SRAMs as the kit's black boxes) | signoff drc, lvs, run 16 |
 
 ## Release notes
 
-### Release 1.0.1 (commit 28b3427, run 15)
+### Release 1.0.1 (commit f0dd8f3, run 16)
 
 Release 1.0.1 is release 1.0's design rebuilt to SIGNOFF PASS from an empty
-build folder on 8 threads (run 15, `runs/15_release_1_0_1.rst`). The RTL and
-the tree are unchanged. Its layout comes from commit 5d92750, and 28b3427
-adds the renewed `runs/signoff.csv` and a fix to a figure script only.
-The commits after it change documents and run records only.
+build folder. `make signoff` at commit f0dd8f3 on 8 threads pinned to cores
+0 to 7 ran once from synthesis to the project checks (run 16,
+`runs/16_release_1_0_1_rebuild.rst`) and gave SIGNOFF PASS with the locked
+limits and testbench. Its final DEF equals that of run 15
+(`runs/15_release_1_0_1.rst`), the first build of the release, which was
+restarted twice at the routing stage, so run 15's record gives the worst
+paths and pictures. The RTL and the tree are unchanged from release 1.0.
+The commits after f0dd8f3 change documents, run records, CI's placement
+checks and the tree trials, which the release build does not use.
 
 - Placement moves the far-lane sample registers (`far_data`, `far_address`,
   `far_write`) with their own enable logic halfway along their path round
@@ -117,7 +120,21 @@ The commits after it change documents and run records only.
 
 Run 12 (`runs/12_rebuild_190da1c.rst`) records the failed rebuild of
 release 1.0, run 13 (`runs/13_rebuild_1_0_1.rst`) the first rebuild for
-1.0.1, which stopped in global routing, and run 15 the release.
+1.0.1, which stopped in global routing, run 15 the first build of the
+release and run 16 its rebuild in one run.
+
+### Work towards release 1.1 (not released)
+
+A third dsp_clk tree, the same seven stages below the test mux for every
+sink with the gates at the root and a repeater for the distance, was
+planned in specification 6.6, reviewed (design review, section 4) and judged
+on release 1.0.1's placement in run 17 (`runs/17_tree_repeat.rst`): 5.168 ns
+and 1.267 ns at best, against 4.417 ns and 1.384 ns for the ten-stage tree
+with its gates at the root on the same placement. It was not routed. With
+the ten-stage tree (runs 07 to 15) and the four-stage tree (run 14), three
+structures have missed both bounds, and `signoff/pending` gives the best
+figures and the cause. No `make signoff` has been run at a commit after
+f0dd8f3.
 
 ### Release 1.0 (commit 190da1c)
 

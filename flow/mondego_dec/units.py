@@ -6,6 +6,7 @@
 #         [-rd title=TEXT] [-rd by_net=0] [-rd oversampling=N]
 
 import re
+import sys
 from collections import Counter, defaultdict
 
 import klayout.db as db
@@ -27,6 +28,15 @@ UNITS = [
 OTHERS = len(UNITS) - 1
 
 SKIPPED = re.compile(r"sky130_fd_sc_hd__(fill|tap|decap|diode)")
+
+
+# KLayout ends a script quietly and with status 0 on SystemExit with a
+# message, so failures write their own line and exit with status 1.
+def fail(message):
+    sys.stderr.write(f"units.py: FAIL: {message}\n")
+    sys.exit(1)
+
+
 CLOCK_GATE = re.compile(r"sky130_fd_sc_hd__s?dlclkp")
 SRAM = "sky130_sram_1kbyte_1rw1r_32x256_8"
 
@@ -105,7 +115,7 @@ with open(design) as source:
                 statement["open"] = False
 
 if not die or not components:
-    raise SystemExit(f"units.py: no die area or components in {design}")
+    fail(f"no die area or components in {design}")
 
 
 # Units from the hierarchy prefix, then from the neighbours of flow buffers
@@ -125,7 +135,7 @@ for name, master, x, y, orient in components:
         srams.append((master, x, y, orient))
     elif not SKIPPED.match(master):
         if master not in sizes:
-            raise SystemExit(f"units.py: no LEF size for {master}")
+            fail(f"no LEF size for {master}")
         cells[name] = {"master": master, "x": x, "y": y, "orient": orient, "unit": prefix_unit(name), "clock": False}
 
 neighbours = defaultdict(list)

@@ -157,12 +157,15 @@ foreach mode $modes {
     # output of the edge that becomes the sink's rising edge, and the delay of
     # its stage (wire and cell)
     foreach {label sink} [list latest [lindex $last 1] earliest [lindex $first 1]] {
-        set iterm [sta::sta_to_db_pin [get_pins $sink]]
+        # A port sink (bb_clk) starts from its port's net, a pin from its pin's
+        if {[string first / $sink] < 0 && [$block findBTerm $sink] ne "NULL"} {
+            set net [[$block findBTerm $sink] getNet]
+        } else {
+            set net [[sta::sta_to_db_pin [get_pins $sink]] getNet]
+        }
         set stages {}
         set edge   rise
-        while {$iterm ne "NULL" && [llength $stages] < 20} {
-            set net [$iterm getNet]
-            if {$net eq "NULL"} break
+        while {$net ne "NULL" && [llength $stages] < 20} {
             set driver [$net getFirstOutput]
             if {$driver eq "NULL"} {
                 set bterms [$net getBTerms]
@@ -186,7 +189,8 @@ foreach mode $modes {
                     if {$next eq "NULL"} { set next $input }
                 }
             }
-            set iterm $next
+            if {$next eq "NULL"} break
+            set net [$next getNet]
         }
         puts "        stages to the $label sink, from the port:"
         set previous 0.0

@@ -41,7 +41,7 @@ ORFS     = taskset -c $(CPU_SET) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Ma
 OPENROAD = taskset -c $(CPU_SET) openroad -no_init -threads $(NUM_CORES) -exit
 
 .PHONY: all synth floorplan place cts route final eco eco-check-bad flow-checks-bad sram-views views views-bad check-floorplan early check-reset-x check-reset-x-bad \
-        check-scan check-scan-bad check-clock check-clock-bad judge-tree check-sram-order check-sram-order-bad check-gates check-gates-bad \
+        check-scan check-scan-bad check-clock check-clock-bad judge-tree check-sram-order check-sram-order-bad port-paths check-gates check-gates-bad \
         sdf switch-sdf switch-sdf-bad signoff view-figures cases pictures tree-pictures cell-counts cell-counts-bad clean-flow FORCE
 all: place
 
@@ -469,6 +469,19 @@ check-sram-order-bad: $(FINAL_DONE) $(HANDOFF)/spef/mondego_dec_ss.spef
 	! MONDEGO_CORNER=ss MONDEGO_SPEF=$(HANDOFF)/spef/mondego_dec_ss.spef MONDEGO_SRAM_ORDER_BAD=1 $(SRAM_ORDER_ENV) $(OPENROAD) $(FLOW)/sram_order.tcl > $(CHECKS)/sram_order_bad.log 2>&1
 	grep -E "^(Bad input|FAIL)" $(CHECKS)/sram_order_bad.log
 	grep -q "^FAIL: .* input margin" $(CHECKS)/sram_order_bad.log
+
+# Setup and hold of the port paths by port group in each mode at ss, tt and
+# ff, one mode and corner a session, for the run records. A report, not a
+# check: it fails only when it cannot run or read a slack.
+port-paths: $(FINAL_DONE) $(foreach corner,ss tt ff,$(HANDOFF)/spef/mondego_dec_$(corner).spef)
+	@mkdir -p $(CHECKS)
+	status=0; for mode in wide narrow shift; do for corner in ss tt ff; do \
+	    MONDEGO_MODE=$$mode MONDEGO_CORNER=$$corner MONDEGO_SPEF=$(HANDOFF)/spef/mondego_dec_$$corner.spef $(SRAM_ORDER_ENV) \
+	        $(OPENROAD) $(FLOW)/port_paths.tcl > $(CHECKS)/ports_$${mode}_$$corner.log 2>&1 || status=1; \
+	    sed -n '/^Port paths,/,/^Worst path/p' $(CHECKS)/ports_$${mode}_$$corner.log | grep -v "^Worst path"; \
+	    grep -q "^Port paths: reported" $(CHECKS)/ports_$${mode}_$$corner.log || { echo "FAIL: no port report, $$mode $$corner"; status=1; }; \
+	done; done; \
+	exit $$status
 
 # SDF of the final database at ss and at ff, one corner a session, each with
 # its own extraction

@@ -9,10 +9,10 @@ Runs
 Each run that decided something has a record beside this table. Timing is at
 ss_100C_1v60 in wide mode unless the record says otherwise. Runs 05 and 06
 give the worst hold over every mode and corner, and run 11 gives the worst
-setup and hold over every mode and corner, as do runs 15 and 16. Run 13 gives
+setup and hold over every mode and corner, as do runs 15, 16 and 18. Run 13 gives
 placement figures, since it stopped in routing. ``signoff.csv`` is written by
-``signoff run --record`` and holds the figures of run 15, which run 16
-repeated exactly. ``make cell-counts``
+``signoff run --record`` and holds the figures of run 15, against which
+the record checks of runs 16 and 18 passed. ``make cell-counts``
 writes ``01_cell_counts.rst``, and ``make pictures RUN="Run 11"`` wrote the
 unit pictures ``11_placed_units.png`` and ``11_final_units.png`` (runs 06,
 08 and 15 have their own), and ``make tree-pictures RUN="Run 15"`` the tree
@@ -78,4 +78,8 @@ pictures ``15_tree.png`` and ``15_tree_layout.png``.
    17   tree trials on      not timed  -         -       -         -      3,755,477
         placement (seven                                                  (core L)
         stages, repeater)
+   18   release 1.1 in one  +0.528     0         +0.120  4 (to     0      3,755,477
+        run from an empty                        (ff)    DRT)             (core L)
+        folder at 85f6bc2,
+        SIGNOFF PASS
    ===  ==================  =========  ========  ======  ========  =====  ===========

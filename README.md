@@ -14,22 +14,22 @@ scan shift modes.
 
 ![Routed layout by unit](runs/15_final_units.png)
 
-The picture is the routed layout of release 1.0.1 (runs 15 and 16, the same layout), cells coloured by unit: the three
+The picture is the routed layout of releases 1.0.1 and 1.1 (runs 15, 16 and 18, the same layout), cells coloured by unit: the three
 lanes in their columns around their SRAM pairs, the front end at the inner
 corner, the FIR combine by the baseband pins on the left edge, the ring node
 at the top left and the LMS engine in the left leg.
 
-**Status: release 1.0.1 (commit f0dd8f3, run 16) is signed off: SIGNOFF
+**Status: release 1.1 (commit 85f6bc2, run 18) is signed off: SIGNOFF
 PASS.** `make signoff` ran once, without a restart, from an empty build
-folder at commit f0dd8f3 on 8 threads pinned to cores 0 to 7, and gave
+folder at commit 85f6bc2 on 8 threads pinned to cores 0 to 7, and gave
 SIGNOFF PASS (30 checks passed, the record among them; frozen, rebuilt,
-levels and faults not applicable). Its layout is run 15's, line for line.
-Every project check but one passed. The dsp_clk insertion (4.772 ns wide,
-4.781 ns narrow, against 3.5 ns) and skew (1.721 ns against 0.6 ns) of
-specification 6.6 are missed, and stand in `signoff/pending` after three
-tree structures (runs 07 to 15, 14 and 17), none of which came within
-0.7 ns of the insertion bound. Release 1.0 (run 11) is withdrawn, since its
-rebuild (run 12) failed sign-off. Release 1.1 has not been made.
+levels and faults not applicable). Its layout is that of release 1.0.1
+(runs 15 and 16), line for line. Every project check but one passed. The
+dsp_clk insertion (4.772 ns wide, 4.781 ns narrow, against 3.5 ns) and skew
+(1.721 ns against 0.6 ns) of specification 6.6 are missed, and stand in
+`signoff/pending` after three tree structures (runs 07 to 15, 14 and 17),
+none of which came within 0.7 ns of the insertion bound. Release 1.0 (run
+11) is withdrawn, since its rebuild (run 12) failed sign-off.
 
 ## RTL freeze
 
@@ -49,9 +49,10 @@ integration notes also state.
 
 ## Targets and results
 
-Bench and layout figures come from run 16, release 1.0.1: `make signoff`
-from an empty build folder at commit f0dd8f3 on 8 threads. Its layout and
-every figure equal those of run 15, the release's first build. Timing is the worst over the three modes and
+Bench and layout figures come from run 18, release 1.1: `make signoff`
+from an empty build folder at commit 85f6bc2 on 8 threads. Its layout and
+every figure but the RTL simulation time equal those of run 16 (release
+1.0.1), and run 15, that release's first build. Timing is the worst over the three modes and
 corners unless stated. Run 11, the withdrawn release 1.0, gave setup
 +0.998 ns, port skew 0.470 ns, clock slew 121 ps and the dsp_clk figures
 named below.
@@ -61,27 +62,68 @@ named below.
 | Output interval, wide | at most 16 cycles, every interval exactly 16 | 16 | bench, test=wide |
 | Output interval, narrow | at most 32, every interval exactly 32 | 32 | bench, test=narrow |
 | Tuning loop, window end to mod_tune | at most 7 cycles | 4 | bench, test=wide |
-| Rate switch recovery | at most 4,096 cycles | 1,647 cycles (final netlist with SDF, ss and ff) | make switch-sdf, run 16 |
-| Shortest dsp_clk phase in the switch | at least 6.0 ns | 6.523 ns (final netlist with SDF, ss) | make switch-sdf, run 16 |
-| Line and branch coverage | at least 90% | 99.6% lines, 99.1% branches | signoff coverage, run 16 |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 16 of 20 (15 and 103 caught by make check-gates only) | signoff mutants, run 16 |
+| Rate switch recovery | at most 4,096 cycles | 1,647 cycles (final netlist with SDF, ss and ff) | make switch-sdf, run 18 |
+| Shortest dsp_clk phase in the switch | at least 6.0 ns | 6.523 ns (final netlist with SDF, ss) | make switch-sdf, run 18 |
+| Line and branch coverage | at least 90% | 99.6% lines, 99.1% branches | signoff coverage, run 18 |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 16 of 20 (15 and 103 caught by make check-gates only) | signoff mutants, run 18 |
 | Cells | about 37,000 | 35,779 at area mapping, 78,275 in the flow's synthesis | make cell-counts, signoff size |
-| Setup, every mode and corner | no negative slack | +0.528 ns worst (wide, ss) | signoff slack, run 16 |
-| Hold, every mode and corner | no negative slack | +0.120 ns worst (ff) | signoff slack, run 16 |
-| Port skew (sign-off) | at most 0.5 ns | 0.481 ns (ss) | signoff clocks, run 16 |
-| Clock slew at tt (sign-off) | at most 150 ps | 136 ps | signoff clocks, run 16 |
-| Slew, capacitance, fanout | the kit's limits | met at every corner | signoff electrical, run 16 |
-| dsp_clk insertion, wide and narrow | at most 3.5 ns | 4.772 ns wide, 4.781 narrow (missed; run 11 4.432 and 4.425) | make check-clock, run 16 |
-| dsp_clk skew, every mode | at most 0.6 ns | 1.721 ns (missed; run 11 1.436) | make check-clock, run 16 |
-| Shortest phase at the sinks | at least 6.0 ns | 6.435 ns | make check-clock, run 16 |
-| SRAM clock order (specification 6.5) | every margin at least 0, inputs 0.1 ns after the pin | +0.047 ns worst (read, ff); inputs 0.183 ns | make check-sram-order, run 16 |
-| Scan shift, every chain | exact stitched length | all nine chains exact (493 to 503 flops) | make check-scan, run 16 |
-| IR drop per rail | at most 3% | 0.056% on each rail | signoff ir, run 16 |
-| Power, wide workload | reported | 101.6 mW (tt) | signoff power, run 16 |
-| Antenna | the kit's rules | no net over | signoff antenna, run 16 |
-| DRC and LVS | clean | clean (SRAMs as the kit's black boxes) | signoff drc, lvs, run 16 |
+| Setup, every mode and corner | no negative slack | +0.528 ns worst (wide, ss) | signoff slack, run 18 |
+| Hold, every mode and corner | no negative slack | +0.120 ns worst (ff) | signoff slack, run 18 |
+| Port skew (sign-off) | at most 0.5 ns | 0.481 ns (ss) | signoff clocks, run 18 |
+| Clock slew at tt (sign-off) | at most 150 ps | 136 ps | signoff clocks, run 18 |
+| Slew, capacitance, fanout | the kit's limits | met at every corner | signoff electrical, run 18 |
+| dsp_clk insertion, wide and narrow | at most 3.5 ns | 4.772 ns wide, 4.781 narrow (missed; run 11 4.432 and 4.425) | make check-clock, run 18 |
+| dsp_clk skew, every mode | at most 0.6 ns | 1.721 ns (missed; run 11 1.436) | make check-clock, run 18 |
+| Shortest phase at the sinks | at least 6.0 ns | 6.435 ns | make check-clock, run 18 |
+| SRAM clock order (specification 6.5) | every margin at least 0, inputs 0.1 ns after the pin | +0.047 ns worst (read, ff); inputs 0.183 ns | make check-sram-order, run 18 |
+| Scan shift, every chain | exact stitched length | all nine chains exact (493 to 503 flops) | make check-scan, run 18 |
+| IR drop per rail | at most 3% | 0.056% on each rail | signoff ir, run 18 |
+| Power, wide workload | reported | 101.6 mW (tt) | signoff power, run 18 |
+| Antenna | the kit's rules | no net over | signoff antenna, run 18 |
+| DRC and LVS | clean | clean (SRAMs as the kit's black boxes) | signoff drc, lvs, run 18 |
 
 ## Release notes
+
+### Release 1.1 (commit 85f6bc2, run 18)
+
+Release 1.1 keeps release 1.0.1's dsp_clk tree. Three structurally
+different trees missed specification 6.6's insertion (3.5 ns) and skew
+(0.6 ns), none by less than 0.9 ns of insertion, so the bounds stay unmet
+and the row stays in `signoff/pending` with each structure's best figure
+and the cause.
+`make signoff` at commit 85f6bc2 on 8 threads pinned to cores 0 to 7 ran
+once from an empty build folder (run 18, `runs/18_release_1_1.rst`) and gave
+SIGNOFF PASS with the locked limits and testbench; every project check
+passed but `make check-clock`. Its layout equals release 1.0.1's line for
+line, so run 15's record gives the worst paths and pictures. The RTL is
+unchanged.
+
+- The third tree, the same seven stages below the test mux for every sink
+  with the gates at the root and a repeater for the distance, was planned in
+  specification 6.4 to 6.6, reviewed against the requirements and the plan
+  alone (design review, section 4, K8 to K15) and built by script
+  (`MONDEGO_TREE=repeat`). Judged on release 1.0.1's placement with
+  global-route parasitics in 22 trials (run 17, `runs/17_tree_repeat.rst`),
+  it gave 5.168 ns and 1.267 ns at best, against 4.417 ns and 1.384 ns for
+  the ten-stage tree with its gates at the root on the same placement, and
+  was not routed. The ten-stage tree (runs 07 to 15, routed at 4.432 ns and
+  1.436 ns in run 11) and the four-stage tree with cloned gates (run 14,
+  judged at 4.857 ns) are the other two. Cause: the port buffer and the two
+  muxes take 1.03 ns, and even a five-stage tree over the 1.49 mm trunk from
+  the inner corner sums to about 3.5 ns before routing (design review K8);
+  global routing detours the nets round lane 1's macros.
+- Specification 9.3 gives 0.84 ns clock-to-output at the baseband pins and
+  the margins at 4.78 ns insertion; the integration notes (section 4) state
+  the phase bound for a 50% duty cycle at the pins.
+- CI's placement checks skip their congestion route on a placement without
+  the timing-driven passes (and fail if the setting is missing).
+- The unit pictures' script fails with status 1 when it cannot draw (KLayout
+  had ended it with status 0), and the tree dump follows clock delay cells.
+- After the release commit: the clock report's stage walk starts from the
+  port's net when a sink is the bb_clk port (it had stopped on run 17's
+  trial I; run 16's wide report is unchanged by it), and `make port-paths`
+  reports setup and hold by port group in each mode and corner (run 18's
+  record gives its table).
 
 ### Release 1.0.1 (commit f0dd8f3, run 16)
 
@@ -122,19 +164,6 @@ Run 12 (`runs/12_rebuild_190da1c.rst`) records the failed rebuild of
 release 1.0, run 13 (`runs/13_rebuild_1_0_1.rst`) the first rebuild for
 1.0.1, which stopped in global routing, run 15 the first build of the
 release and run 16 its rebuild in one run.
-
-### Work towards release 1.1 (not released)
-
-A third dsp_clk tree, the same seven stages below the test mux for every
-sink with the gates at the root and a repeater for the distance, was
-planned in specification 6.6, reviewed (design review, section 4) and judged
-on release 1.0.1's placement in run 17 (`runs/17_tree_repeat.rst`): 5.168 ns
-and 1.267 ns at best, against 4.417 ns and 1.384 ns for the ten-stage tree
-with its gates at the root on the same placement. It was not routed. With
-the ten-stage tree (runs 07 to 15) and the four-stage tree (run 14), three
-structures have missed both bounds, and `signoff/pending` gives the best
-figures and the cause. No `make signoff` has been run at a commit after
-f0dd8f3.
 
 ### Release 1.0 (commit 190da1c)
 
@@ -274,6 +303,7 @@ a limit) and tt (22) and passed at ff, as it should.
 | `make check-scan` | scan shift simulation on the final netlist (`check-scan-bad`) |
 | `make check-clock` | insertion, skew and phase in each mode (`check-clock-bad`) |
 | `make judge-tree` | the clock stage's tree on global-route parasitics, before routing (a report) |
+| `make port-paths` | worst setup and hold slack by port group in each mode at ss, tt and ff, with the worst mod_data and baseband paths (a report) |
 | `make check-sram-order` | SRAM clock order at ss and ff (`check-sram-order-bad`) |
 | `make views` | views for chip integration in `build/views`, checked (`views-bad`), integration notes, section 6 |
 | `make view-figures` | figures of the views quoted in the integration notes, sections 6.3 and 6.4 |

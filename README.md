@@ -249,9 +249,12 @@ macro in the notch. That CI placement also failed the floorplan check's
 far-lane rule on far_write (65% of its path), which found a fault of the
 far-lane step (it counted the clock pin as fan-in), fixed in commit b936322.
 
-`.ci/run` on a clean clone of commit 4d5c7a8 with an empty HOME, on the
+`.ci/run` on a clean clone of commit 85ec39e with an empty HOME, on the
 machine's 15 cores (flow on 0 to 7, function checks on 8 to 14), gave 6
-passed, 0 failed in 19 minutes 54 seconds. On a clean clone of commit
+passed, 0 failed in 20 minutes 57 seconds; on a clean clone of commit
+6574c4a, on cores 8 to 14 (flow on 8 to 11, function checks on 12 to 14)
+beside run 18, in 20 minutes 18 seconds. On a clean clone of commit
+4d5c7a8 on the 15 cores it took 19 minutes 54 seconds. On a clean clone of commit
 f5b468c it gave 6 passed, 0 failed in 20 minutes 18 seconds, with the flow
 and the function checks sharing three cores (12 to 14) beside a release
 build on cores 0 to 7 (placement +0.524 ns wide at ss on placement

@@ -100,8 +100,9 @@ unchanged.
 
 - The third tree, the same seven stages below the test mux for every sink
   with the gates at the root and a repeater for the distance, was planned in
-  specification 6.4 to 6.6, reviewed against the requirements and the plan
-  alone (design review, section 4, K8 to K15) and built by script
+  specification 6.4 to 6.6, worked through in concrete cases by a review
+  that read only the requirements and the plan (design review, section 4,
+  K8 to K15) and built by script
   (`MONDEGO_TREE=repeat`). Judged on release 1.0.1's placement with
   global-route parasitics in 22 trials (run 17, `runs/17_tree_repeat.rst`),
   it gave 5.168 ns and 1.267 ns at best, against 4.417 ns and 1.384 ns for

@@ -19,8 +19,11 @@ lanes in their columns around their SRAM pairs, the front end at the inner
 corner, the FIR combine by the baseband pins on the left edge, the ring node
 at the top left and the LMS engine in the left leg.
 
-**Status: release 1.1 (commit 85f6bc2, run 18) is signed off: SIGNOFF
-PASS.** `make signoff` ran once, without a restart, from an empty build
+**Status: release 1.1 (commit 85f6bc2, run 18) is not signed off.** The
+`signoff` command gave SIGNOFF PASS, but the requirements (Verification and
+sign-off) sign the design off only when one `make signoff` run gives SIGNOFF
+PASS and every project script passes, and `make check-clock` failed in that
+run. `make signoff` ran once, without a restart, from an empty build
 folder at commit 85f6bc2 on 8 threads pinned to cores 0 to 7, and gave
 SIGNOFF PASS (30 checks passed, the record among them; frozen, rebuilt,
 levels and faults not applicable). Its layout is that of release 1.0.1

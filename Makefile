@@ -79,7 +79,7 @@ MODE_SDC := $(filter-out $(FLOW_SDC),$(sort $(wildcard constraints/*.sdc)))
 synth_inputs     = $(sort $(wildcard rtl/*.v)) $(FLOW_SDC) $(SRAM_LIB) $(SRAM_LEF)
 floorplan_inputs = $(addprefix $(FLOW)/,pins.tcl floorplan.tcl scan.tcl macros.tcl tapcell.tcl pdn.tcl) $(STAMPS)/synth.sum
 place_inputs     = $(addprefix $(FLOW)/,guides.tcl corner.tcl banks.tcl place.tcl far_lane.tcl wire_length.tcl scan.tcl legalize.tcl checks.tcl picture.py) $(MODE_SDC) $(STAMPS)/floorplan.sum
-cts_inputs       = $(addprefix $(FLOW)/,clock.tcl tree.tcl tree_four.tcl tree_root.tcl tree_repeat.tcl legalize.tcl) $(STAMPS)/place.sum
+cts_inputs       = $(addprefix $(FLOW)/,clock.tcl tree.tcl tree_four.tcl tree_root.tcl tree_repeat.tcl tree_inverter.tcl legalize.tcl) $(STAMPS)/place.sum
 route_inputs     = $(addprefix $(FLOW)/,route.tcl antenna.tcl hold.tcl legalize.tcl) $(STAMPS)/cts.sum
 final_inputs     = $(FLOW)/final.tcl $(STAMPS)/route.sum
 eco_inputs       = $(addprefix $(FLOW)/,eco.tcl eco_check.tcl eco_check.sh extract.tcl hold.tcl legalize.tcl) $(STAMPS)/final.sum
@@ -93,7 +93,7 @@ final_section     = END
 eco_section       = END
 
 place_settings   = $(if $(filter 0,$(PLACE_TIMING)),PLACE_TIMING=0)
-cts_settings     = $(if $(MONDEGO_TREE),MONDEGO_TREE=$(MONDEGO_TREE)) $(if $(MONDEGO_TREE_ONLY),MONDEGO_TREE_ONLY=$(MONDEGO_TREE_ONLY))
+cts_settings     = $(if $(MONDEGO_TREE),MONDEGO_TREE=$(MONDEGO_TREE)) $(if $(MONDEGO_TREE_ONLY),MONDEGO_TREE_ONLY=$(MONDEGO_TREE_ONLY)) $(if $(MONDEGO_TREE_KNOBS),MONDEGO_TREE_KNOBS=$(MONDEGO_TREE_KNOBS))
 
 synth_result     = $(RESULTS)/1_synth.odb
 floorplan_result = $(RESULTS)/2_floorplan.odb

@@ -438,118 +438,142 @@ The dsp_clk tree is built by the project's clock script on the placed design,
 by location. The tree builder builds only the ring_clk tree. Each clock port
 drives one clkbuf_16 at its pin, so that no mux gate or flop hangs on a port
 net, and scan_clk, which enters 1.1 mm from the test mux, gets a second
-buffer beside the mux.
+buffer beside the mux. Releases up to 1.1 use the ten-stage buffer tree
+described at the end of this section. This section plans the tree of clock
+inverters (``MONDEGO_TREE=inverter``) that is to replace it.
 
-Every sink has the same seven stages below the test mux. A branch is a lane,
-the LMS engine, or a group of at most 700 ungated registers split by
-location. Its clock gate (or, in an ungated branch, a clock buffer in the
-gate's place) and its branch buffer stand beside the test mux, a repeater
-halfway to the branch carries the distance, and three stages spread the clock
-over the branch. Each stage has a bounded load, so that no stage takes more
-than about 0.5 ns at ss.
+Below the test mux every sink passes its branch's clock gate, or in an
+ungated branch a non-inverting clock buffer in the gate's place, and then
+only clkinv cells. A branch is a lane, the LMS engine, or a group of at most
+700 ungated registers split by location. The gate and the first inverter
+stand beside the test mux, further inverters carry the clock over the
+distance to the branch, and the levels of the branch spread it over its
+registers. Every path below a gate has an even number of inverters, so that
+each register, each macro clock pin and the bb_clk buffer see the polarity
+that they see on the buffer tree. The falling-edge registers keep their own
+clock inverters from synthesis as sinks. The flow clones those beside their
+registers before the tree is built, and does not clone the tree's own
+inverters. The clock script checks the count of every path once the tree
+stands and again after the bb_clk tap, and stops the stage on an odd one.
 
-.. table:: Stages below the test mux
+.. table:: Inversions from the test mux output
 
-   ==============  ===============  =====================================  ========================
-   Stage           Cell             Loads                                  Place
-   ==============  ===============  =====================================  ========================
-   Gate            sdlclkp_4, or    the branch buffer                      beside the test mux
-                   clkbuf in its
-                   place
-   Branch buffer   clkbuf_16        the repeater, at most 700 um away      beside the gate
-   Repeater        clkbuf_16        the head, at most 700 um away          halfway to the head
-   Head            clkbuf_16        at most 4 tops within 600 um half      middle of the branch
-                                    perimeter
-   Top             clkbuf_16        at most 5 mids within 450 um           middle of its mids
-   Mid             clkbuf_16        at most 5 leaves within 300 um         middle of its leaves
-   Leaf            clkbuf_16        at most 20 registers within 150 um,    middle of its registers
-                                    or one macro clock pin
-   ==============  ===============  =====================================  ========================
+   =========================  ====================================  =========
+   Path                       Cells                                 Inverters
+   =========================  ====================================  =========
+   Gated register             sdlclkp_4, six clkinv                 6
+   Ungated register           clkbuf in the gate's place, six       6
+                              clkinv
+   Falling-edge register      as above, then its own clkinv         7, as on
+                                                                    the buffer
+                                                                    tree
+   Macro clock pin            as a gated register, the leaf a       6
+                              clkinv_8 driving the pin alone
+   bb_clk                     a leaf's net or the net two stages    6
+                              above it, then a clkbuf_8 at the pin
+   =========================  ====================================  =========
 
-The gate drives only the branch buffer beside it, because an sdlclkp_4
-takes 0.86 ns at ss into the 0.15 pF of a 700 um wire and 0.41 ns into one
-buffer. The middle of lane 2 lies about 1.4 mm from the test mux, so two
-spans of 700 um reach every branch. A branch nearer the root has its
-repeater beside the branch buffer. Each SRAM port's bank mid drives the
-macro's clock pin leaf and the leaves of the port's input and read-data
-registers (section 6.5).
+The kit's Liberty gives a clkinv_16 about half the delay of a clkbuf_16 into
+the same load, because it is one stage where the buffer is two (0.21 against
+0.40 ns into 0.1 pF, 0.29 against 0.51 ns into 0.2 pF at ss with 0.25 ns of
+input slew). At tt a clkinv_16 gives 0.14 ns of output slew into 0.2 pF and
+0.20 ns into 0.3 pF, so only the leaves, whose pins are held to 150 ps at
+tt by sign-off, must stay near 0.1 pF. Inner stages are held near 0.2 pF for
+their delay. The next table gives the planned stages from the test mux
+output to the latest sink, a lane 2 register about 1.4 mm from the root, at
+ss without the derate. Loads count 0.2 fF/um of wire. The delays come from
+``scripts/stage_delays.py`` on the kit's ss Liberty with the plan
+``doc/clock_plan/lane_gated.plan``, starting from 0.2 ns of slew at the gate.
 
-The next table gives the stages from the clk_a pin to the latest sink, a lane
-2 register, at ss in wide mode, without the derate. The port buffer, the
-muxes and the gate are as judged in run 14 for the tree with the gates at
-the root (trial R2, seven loads on the test mux). The other stages come from
-the kit's Liberty at the load of the table above, with 0.2 fF/um of wire and
-the slew carried from the stage before.
+.. table:: Planned stages below the test mux to the latest sink (ss, wide)
 
-.. table:: Planned stages from the clk_a pin to the latest sink (ss, wide)
+   ===========  ==========  =====================================  =======  =======
+   Stage        Cell        Load and wire                          Load     Delay
+   ===========  ==========  =====================================  =======  =======
+   Gate         sdlclkp_4   one clkinv_16 beside it                0.040    0.469
+   Branch       clkinv_16   700 um and the repeater                0.178    0.264
+   Repeater     clkinv_16   700 um and the head                    0.178    0.244
+   Head         clkinv_16   four tops within about 500 um          0.233    0.294
+   Top          clkinv_16   four mids within about 400 um          0.213    0.293
+   Mid          clkinv_16   four leaves within about 400 um        0.213    0.293
+   Leaf         clkinv_16   20 registers within 300 um             0.094    0.200
+   Sum                                                                      2.057
+   ===========  ==========  =====================================  =======  =======
 
-   ===================  ==============  ====================================  =========
-   Stage                Cell            Load and wire                         Delay
-   ===================  ==============  ====================================  =========
-   Port buffer          clkbuf_16       rate mux gate and mux flops           0.376 ns
-   Rate mux             two nand2_4     test mux gate                         0.302 ns
-   Test mux             nand2_4,        seven gates and buffers beside it     0.341 ns
-                        nand2_8
-   Gate                 sdlclkp_4       one clkbuf_16 beside it               0.334 ns
-   Branch buffer        clkbuf_16       700 um, 0.15 pF, 0.12 ns input slew   0.390 ns
-   Repeater             clkbuf_16       700 um, 0.15 pF, 0.25 ns input slew   0.450 ns
-   Head                 clkbuf_16       four tops, 0.19 pF                    0.490 ns
-   Top                  clkbuf_16       five mids, 0.16 pF                    0.480 ns
-   Mid                  clkbuf_16       five leaves, 0.12 pF                  0.430 ns
-   Leaf                 clkbuf_16       20 registers, 0.12 pF                 0.400 ns
-   Sum                                                                        3.993 ns
-   ===================  ==============  ====================================  =========
+With the port buffer and the two muxes as measured in run 18 (0.997 ns to
+the test mux output), the plan sums to 3.05 ns, within about 3.1 ns before
+routing adds its 0.3 to 0.4 ns. The port buffer and the NAND muxes keep
+their cells. A pair of clock inverters in the port buffer's place takes the
+same 0.35 ns (clkinv_4 and clkinv_8), and each mux stage is already a single
+NAND gate. The sdlclkp_4 drives only the first inverter, because it takes
+0.52 ns into 0.05 pF. In an ungated branch a clkbuf_8 takes the gate's place
+(1.90 ns below the mux by ``doc/clock_plan/ungated.plan``), and its cell,
+the repeater's cell and, for a branch still early by more than 0.25 ns, a
+delay cell between the root and the gate (clkbuf_2, clkdlybuf4s25_1 or
+clkdlybuf4s50_1) balance it against the latest branch. A gate's clock may
+come that late, because the gate's enable is launched from the tree's
+leaves about 2 ns after it.
 
-The sum misses the 3.5 ns bound before routing adds its 0.3 to 0.4 ns. The
-bound leaves about 2.5 ns below the test mux, and a branch needs a gate, at
-least one stage for every 700 um of distance and three stages to reach 640
-registers at the leaf's 20, each about 0.4 ns at ss with the loads that keep
-the slew under 0.3 ns. No structure built from the kit's clock cells at this
-floorplan's distances was found that sums to 3.1 ns. The structure is built
-for the skew bound. Every sink has the same stages, so the skew is the
-spread of one stage at each level, about 0.1 ns for the leaves and mids and
-0.15 ns for the branches after the balance, 0.35 ns against the 0.6 ns
-bound. The earliest sink is a front end register 0.2 mm from the root. Its
-branch has the same seven stages over short wires and would come about
-0.5 ns ahead, so the cell in its gate's place and its repeater are chosen
-from clkbuf_2, clkbuf_4, clkbuf_8, clkdlybuf4s25_1 and clkdlybuf4s50_1
-(0.67 or 0.99 ns at ss) to bring the branch's middle closest to the latest
-branch's. No clock net has more than 0.6 ns of slew at ss. Routing adds most
-to the long branches, so the balance is made on global-route parasitics in
-the clock stage and read again on the routed database.
+The duty-cycle distortion of the path is small, because the inverters
+alternate the edge that each of them drives. By the same plan the falling
+edge of the clock reaches the latest sink 0.094 ns before the rising edge,
+most of it in the gate, so the high phase at ss is 6.57 ns before the muxes'
+share, against the 6.0 ns phase bound (6.435 ns at the shortest on the buffer
+tree in run 18).
+
+Each SRAM port's clock pin has a leaf of its own, a clkinv_8 at the pin,
+under a bank mid with the leaves of the port's input and read-data registers
+that lie within 400 um of the pin on its side of the macro. The macro's leaf
+is the lightest of the mid, so it comes first, as section 6.5 needs. The
+port's registers across the macro, or further away, are clocked from
+ordinary mids, so that no bank mid net is routed round the macro, and the
+SRAM order check reads them after the tree like every other.
+
+Each group of loads is split at the median of its longer side until its
+estimated load, pins and wire, is within the limit of its level, and a group
+whose box overlaps a macro is split too. Levels are added over a branch until
+one inverter, the head, remains. A branch's depth can then differ from
+another's, and the inverters above the head (one for each 700 um of distance,
+and one more where the count would be odd) make every branch's count even.
+Trials of the fixed six-stage form above and of this bounded form are judged
+side by side.
+
+The tree is balanced on global-route parasitics in the clock stage, with the
+routing stage's layers, in three steps. Within each branch, from the head
+down, each inverter takes the cell of clkinv_16, clkinv_8, clkinv_4 and
+clkinv_2 that brings the mean arrival of its registers closest to the latest
+such mean of its level, within 0.24 ns of slew at register pins at ss (about
+150 ps at tt). Then each branch chooses the cell in its gate's place and its
+repeater's cell to bring its mean closest to the latest branch's, and early
+branches get their delay cells. A cell swap drops the wire parasitics of the
+cell's nets from the timer until they are estimated again, so each swap is
+followed by an estimate of those nets. The planned skew is the spread of one
+level's siblings after the balance, about 0.1 ns at each of the leaves, mids
+and upper levels and 0.15 ns between branches, 0.45 ns against the 0.6 ns
+bound. The baseband registers sit on the ungated branch by the baseband pins,
+whose mean the balance brings to the latest branch's, so that they keep the
+port-skew margin (registers on port paths within 0.5 ns of the mean arrival,
+0.481 ns in run 18). bb_clk is taken from the leaf net nearest the baseband
+pins or the net two stages above it, whichever brings it nearer the middle of
+the tree.
+
+In narrow mode the path is the same from the clk_b pin. In shift mode
+scan_clk passes its port buffer and the buffer beside the test mux (0.34 to
+0.39 ns more than clk_a), which no insertion bound limits, and the tree below
+the mux is the same, so the skew is that of wide mode.
+
+Clock nets may use met1 to met4. The first inverter's wire and the
+repeaters' wires and the scan_clk wire are routed at twice the width and
+spacing on met3 and met4. Every tree cell is moved out of the macros and the
+notch to the nearest edge before legalisation.
 
 Trees are judged on the placed database with global-route parasitics
-(``make judge-tree``) before a tree is routed. Judged so in run 14, the
-four-stage tree with cloned gates gave 4.86 ns at best, because one trunk
-cannot drive the heads of a lane over 1.3 mm, and the previous tree with each
-gate and its head buffer at the root gave 4.24 ns and 1.20 ns of skew.
-Judged in run 17, the seven-stage tree of this section gave 5.17 ns and
-1.27 ns at best, against 4.42 ns and 1.38 ns for the tree with the gates at
-the root on the same placement. Its stages above the head came out as
-planned, but global routing takes the nets below the head round lane 1's
-macros (1.08 ns of slew on one bank mid net), and the LMS branch stays
-0.39 ns early with the slowest repeater cell that keeps the slew limit. It
-was not routed. None of the three structures meets either bound, and the
-releases keep the ten-stage tree described next. In
-narrow mode the path is the same from the clk_b pin. In shift mode scan_clk
-passes its port buffer and the buffer beside the test mux (0.34 to 0.39 ns
-more than clk_a), which no insertion bound limits.
-
-bb_clk has a clock buffer at its pin, fed from the input or the output net of
-the ungated leaf nearest the baseband pins, whichever brings it nearer the
-middle of the tree, and that buffer counts in the balance. Every tree buffer
-is moved out of the macros and the notch to the nearest edge before
-legalisation.
-The budget of 0.667 ns between the 6.67 ns half period and the 6.0 ns phase
-bound is met with margin, because the tree's buffers have nearly equal rise
-and fall delays and the two NAND stages of each mux cancel part of each
-other's distortion. The tree has seven stages below the test mux, as the
-previous tree had to its latest sink (6.525 ns at ss in run 11).
-
-Clock nets may use met1 to met4. A clkbuf_16 gives 150 ps of slew at tt with
-about 130 fF, and the stages stay under 0.2 pF. The branch buffer and
-repeater wires and the scan_clk wire are routed at twice the width and
-spacing on met3 and met4.
+(``make judge-tree``) before a tree is routed. The buffer trees judged so
+were the four-stage tree with cloned gates (run 14, 4.86 ns at best) and the
+seven-stage tree with repeaters (``MONDEGO_TREE=repeat``, run 17, 5.17 ns and
+1.27 ns at best, against 4.42 ns and 1.38 ns for the release tree on the same
+placement). Both lost to routing detours round lane 1's macros, and neither
+was routed.
 
 The tree of releases 1.0 and 1.0.1 had ten stages from the clk_a pin to its
 latest sink, with a head, a top, a mid and, below a bank mid, a macro leaf
@@ -739,3 +763,19 @@ so the falling edge is used. The released tree misses the insertion bound
 (4.78 ns at its latest sink in run 15). At that insertion the falling edge
 comes 2.9 ns before the next word, and mod_tune needs 6.1 ns against 8.2 ns,
 so both budgets still hold. Sign-off times both on the routed tree.
+
+The scan ports keep their budgets in wide and narrow mode and are timed
+there, although scan_en is held low. Each scan_out bit is the output of the
+last register of its chain, a functional register, so the pin toggles while
+the block runs. Its output delay (6.7 ns wide, 8.4 ns narrow, 50 ns against
+ring_clk for scan_out[8]) then only bounds the block's own delay to the pin.
+Each scan_in bit reaches only the SCD pin of its chain's first register. The
+kit's scan registers put no condition on SCE in their SCD setup and hold
+checks, so case analysis on scan_en cannot remove the check, and the timer
+times scan_in in every mode (as it times each register's Q to the next SCD).
+These checks pass with margin: in run 18 the least were 3.18 ns of setup and
+0.24 ns of hold on scan_in, and 3.32 ns and 0.47 ns on scan_out, over wide
+and narrow at ss and ff. A set_disable_timing of the SCD arcs in the two
+modes would remove the scan_in checks. It is not applied, because the checks
+pass, shift mode times the same arcs in earnest, and an added exception would
+widen what the sign-off record covers.

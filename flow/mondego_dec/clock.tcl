@@ -40,6 +40,11 @@ if {![info exists mondego_tree]} {
     if {[info exists ::env(MONDEGO_TREE)] && $::env(MONDEGO_TREE) in {four root repeat}} {
         source $::env(MONDEGO_FLOW)/tree_$::env(MONDEGO_TREE).tcl
     }
+    # The inverter tree has the repeater tree's stages and builder
+    if {[info exists ::env(MONDEGO_TREE)] && $::env(MONDEGO_TREE) eq "inverter"} {
+        source $::env(MONDEGO_FLOW)/tree_repeat.tcl
+        source $::env(MONDEGO_FLOW)/tree_inverter.tcl
+    }
 
     # --------------------------------------------------------------------------
     # Port buffers
@@ -130,7 +135,14 @@ set target      [tree_middle $mondego_tree]
 set port_input  [[$port_buffer getInst] findITerm A]
 set port_output [get_pins [[$port_buffer getInst] getName]/X]
 set best ""
-foreach net [list [[$leaf_buffer findITerm A] getNet] $leaf_net] {
+set candidates [list [[$leaf_buffer findITerm A] getNet] $leaf_net]
+# On the inverter tree the leaf's input net has the opposite polarity: the
+# candidates are the leaf's net and the net two stages above it
+if {[info commands check_polarity] ne ""} {
+    set mid_input [[[[[$leaf_buffer findITerm A] getNet] getFirstOutput] getInst] findITerm A]
+    set candidates [list [$mid_input getNet] $leaf_net]
+}
+foreach net $candidates {
     $port_input connect $net
     estimate_parasitics -placement
     set value [expr {[get_property $port_output arrival_max_rise] - $::root_arrival}]
@@ -142,6 +154,7 @@ foreach net [list [[$leaf_buffer findITerm A] getNet] $leaf_net] {
 }
 $port_input connect [lindex $best 1]
 estimate_parasitics -placement
+if {[info commands check_polarity] ne ""} { check_polarity $root }
 
 # ------------------------------------------------------------------------------
 # Timing repair

@@ -275,6 +275,18 @@ proc build_dsp_tree {root} {
 # Branch balance
 # ------------------------------------------------------------------------------
 
+# A swap drops the wire parasitics of the cell's nets, so that timing read
+# afterwards sees bare pins (run 19: a head net's 0.9 ns of slew read as
+# 0.36 ns). Each swap estimates its nets again.
+proc swap_master {inst master} {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        est::estimate_parasitic_net [sta::find_net [$net getName]]
+    }
+}
+
 proc upper_slew {branch} {
     set slew 0.0
     set pins [list [[dict get $branch branch_buffer] findITerm A] [[dict get $branch repeater] findITerm A] \
@@ -301,21 +313,22 @@ proc balance_branches {tree} {
     set db [ord::get_db]
 
     # Layers and capacities of the routing stage
-    if {$::tree_balance_route} {
+    if {$::tree_balance_route && ![info exists ::tree_routed]} {
         set_global_routing_layer_adjustment met1 0.45
         set_global_routing_layer_adjustment met2 0.35
         set_global_routing_layer_adjustment met3 0.10
         set_global_routing_layer_adjustment met4 0.10
         set_routing_layers -signal met1-met4 -clock met1-met4
         global_route -allow_congestion
+        set ::tree_routed 1
     }
 
     # Fastest cells and the target
     foreach branch [dict get $tree branches] {
         if {[dict get $branch gate] ne "" && ![string match *sdlclkp* [[[dict get $branch gate] getMaster] getName]]} {
-            [dict get $branch gate] swapMaster [$db findMaster $::tree_gate_cell]
+            swap_master [dict get $branch gate] $::tree_gate_cell
         }
-        [dict get $branch repeater] swapMaster [$db findMaster $::tree_cell]
+        swap_master [dict get $branch repeater] $::tree_cell
     }
     estimate_parasitics [expr {$::tree_balance_route ? "-global_routing" : "-placement"}]
     set means [lmap branch [dict get $tree branches] {sink_mean [driven_net [dict get $branch gate]]}]
@@ -336,8 +349,8 @@ proc balance_branches {tree} {
             lassign $best error gate_cell repeat_cell
             foreach cell $cells {
                 if {$choice eq "gate"} { set gate_cell $cell } else { set repeat_cell $cell }
-                if {$gate_cell ne ""} { $gate swapMaster [$db findMaster sky130_fd_sc_hd__$gate_cell] }
-                $repeater swapMaster [$db findMaster sky130_fd_sc_hd__$repeat_cell]
+                if {$gate_cell ne ""} { swap_master $gate sky130_fd_sc_hd__$gate_cell }
+                swap_master $repeater sky130_fd_sc_hd__$repeat_cell
                 set value [sink_mean $net]
                 if {[upper_slew $branch] > $::tree_slew_limit} continue
                 set error [expr {abs($value - $target)}]
@@ -347,8 +360,8 @@ proc balance_branches {tree} {
             }
         }
         lassign $best error gate_cell repeat_cell value
-        if {$gate_cell ne ""} { $gate swapMaster [$db findMaster sky130_fd_sc_hd__$gate_cell] }
-        $repeater swapMaster [$db findMaster sky130_fd_sc_hd__$repeat_cell]
+        if {$gate_cell ne ""} { swap_master $gate sky130_fd_sc_hd__$gate_cell }
+        swap_master $repeater sky130_fd_sc_hd__$repeat_cell
         puts [format "balance  %-16s gate %-16s repeater %-16s mean %6.3f ns, target %6.3f ns" [dict get $branch name] \
             [expr {$gate_cell eq "" ? "sdlclkp_4" : $gate_cell}] $repeat_cell \
             [expr {$value - $::root_arrival}] [expr {$target - $::root_arrival}]]

@@ -41,7 +41,7 @@ ORFS     = taskset -c $(CPU_SET) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Ma
 OPENROAD = taskset -c $(CPU_SET) openroad -no_init -threads $(NUM_CORES) -exit
 
 .PHONY: all synth floorplan place cts route final eco eco-check-bad flow-checks-bad sram-views views views-bad check-floorplan early check-reset-x check-reset-x-bad \
-        check-scan check-scan-bad check-clock check-clock-bad judge-tree check-sram-order check-sram-order-bad port-paths check-gates check-gates-bad \
+        check-scan check-scan-bad check-clock check-clock-bad check-polarity check-polarity-bad judge-tree check-sram-order check-sram-order-bad port-paths check-gates check-gates-bad \
         sdf switch-sdf switch-sdf-bad signoff view-figures cases pictures tree-pictures cell-counts cell-counts-bad clean-flow FORCE
 all: place
 
@@ -79,7 +79,7 @@ MODE_SDC := $(filter-out $(FLOW_SDC),$(sort $(wildcard constraints/*.sdc)))
 synth_inputs     = $(sort $(wildcard rtl/*.v)) $(FLOW_SDC) $(SRAM_LIB) $(SRAM_LEF)
 floorplan_inputs = $(addprefix $(FLOW)/,pins.tcl floorplan.tcl scan.tcl macros.tcl tapcell.tcl pdn.tcl) $(STAMPS)/synth.sum
 place_inputs     = $(addprefix $(FLOW)/,guides.tcl corner.tcl banks.tcl place.tcl far_lane.tcl wire_length.tcl scan.tcl legalize.tcl checks.tcl picture.py) $(MODE_SDC) $(STAMPS)/floorplan.sum
-cts_inputs       = $(addprefix $(FLOW)/,clock.tcl tree.tcl tree_four.tcl tree_root.tcl tree_repeat.tcl tree_inverter.tcl legalize.tcl) $(STAMPS)/place.sum
+cts_inputs       = $(addprefix $(FLOW)/,clock.tcl tree.tcl tree_four.tcl tree_root.tcl tree_repeat.tcl tree_inverter.tcl polarity.tcl legalize.tcl) $(STAMPS)/place.sum
 route_inputs     = $(addprefix $(FLOW)/,route.tcl antenna.tcl hold.tcl legalize.tcl) $(STAMPS)/cts.sum
 final_inputs     = $(FLOW)/final.tcl $(STAMPS)/route.sum
 eco_inputs       = $(addprefix $(FLOW)/,eco.tcl eco_check.tcl eco_check.sh extract.tcl hold.tcl legalize.tcl) $(STAMPS)/final.sum
@@ -442,6 +442,18 @@ judge-tree: $(STAMPS)/cts.done
 	    $(OPENROAD) $(FLOW)/clock_report.tcl > $(CHECKS)/clock_judge.log 2>&1 || true
 	grep -E "^(Tree|wide|spread|slew|FAIL| +[0-9.]+ ns at| +(earliest|latest|phase))" $(CHECKS)/clock_judge.log
 	grep -q "^Clock report:" $(CHECKS)/clock_judge.log
+
+# Inverter count of every path of an inverter tree, on the clock stage's
+# database, and the same check failing once a leaf inverter is bypassed
+check-polarity: $(STAMPS)/cts.done
+	@mkdir -p $(CHECKS)
+	MONDEGO_DATABASE=$(RESULTS)/4_cts.odb MONDEGO_FLOW=$(FLOW) $(OPENROAD) $(FLOW)/polarity_check.tcl > $(CHECKS)/polarity.log 2>&1
+	grep "^polarity" $(CHECKS)/polarity.log
+
+check-polarity-bad: $(STAMPS)/cts.done
+	@mkdir -p $(CHECKS)
+	! MONDEGO_POLARITY_BAD=1 MONDEGO_DATABASE=$(RESULTS)/4_cts.odb MONDEGO_FLOW=$(FLOW) $(OPENROAD) $(FLOW)/polarity_check.tcl > $(CHECKS)/polarity_bad.log 2>&1
+	grep -E "^bypassed|polarity: " $(CHECKS)/polarity_bad.log
 
 check-clock-bad: $(STAMPS)/place.done
 	@mkdir -p $(CHECKS)

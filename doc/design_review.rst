@@ -246,3 +246,73 @@ measurement. The findings are listed in the next table.
      - low
      - The flow's hold repair after the tree and in the ECO round covers such paths, as it does for the released tree.
      - Sign-off hold at ff
+
+5 Review of the dsp_clk tree of clock inverters
+===============================================
+
+The fourth tree of section 6.6 of the specification (clock inverters below
+each gate, an even count on every path, levels bounded by load, balance on
+global-route parasitics) was reviewed before it was routed, by a reviewer
+who read only the requirements, the specification, the two stage plans and
+the stage-delay script, and the kit's LEF and Liberty of the SRAM macro for
+its pin sides and clock pin load. The reviewer timed the plans and variants
+of them with the kit's Liberty at ss, tt and ff, carrying each stage's slew
+into the next with 0.2 fF/um of wire and the 5% derates where section 6.5
+needs them. No placement, routing or timing run was made for the review, so
+every figure in the table is the reviewer's estimate. Wire resistance, the
+ring_clk tree and the scan port budgets were not reviewed. The findings are
+listed in the next table, with what the project did about each.
+
+.. list-table:: Review of the inverter tree
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - K16
+     - Each bank's port 0 pins (clk0 among them) face away from the lane's channel, so a net that feeds a lane's port 0 groups from the channel goes about 690 um round a 397.5 um macro. At ss that raises a top's load from 0.213 to 0.351 pF and its sinks from 2.057 to 2.210 ns, and the balance slows the rest of the tree to match. The test mux output drives every branch's first cell (about 0.06 pF), which adds about 0.08 ns. The latest sink comes to about 3.29 ns before routing and 3.6 to 3.7 ns after it, against 3.5 ns.
+     - high
+     - Accepted as unmet for the insertion. The judged trials of run 19 confirm it (the detoured nets round lane 1's and lane 2's macros carry up to 1.1 ns of slew). Cloning each lane's gate for each bank side was not built.
+     - ``make judge-tree`` (run 19), ``make check-clock``
+   * - K17
+     - Splitting every group whose box overlaps a macro cannot end in one head for a lane, because the lane's sinks lie on both sides of each bank. The plan does not say at which level the rule stops or how the upper nets pass the macros.
+     - medium
+     - The rule applies to the leaves and, in the fixed form, to the mids; the tops and the head may straddle. In the load-bounded form a level that cannot merge pairs its drivers by location. Both forms were judged on global-route parasitics, which include the detours.
+     - ``make judge-tree`` (run 19)
+   * - K18
+     - A read-data register clocked from an ordinary mid shares less of its clock path with the macro pin. With the derates the pin leads its own mid's registers by 0.07 ns, so rule 2 of section 6.5 holds only while the skew between them stays under 0.53 ns; the 0.6 ns bound would allow 0.87 ns against 0.8 ns.
+     - medium
+     - Every bank register stays in its lane's branch, so the common point is the lane's head or below. The SRAM order check reads both rules on the routed tree.
+     - ``make check-sram-order`` at ss and ff
+   * - K19
+     - The plan places neither the baseband pins nor their branch. With the pins 2.2 mm from the muxes the branch would set the insertion.
+     - medium
+     - The pins are fixed by the outline (integration notes). The baseband output registers lie at the left edge about 1.05 mm from the root (y of about 1,170 to 1,225 um on release 1.1's placement) and hang on one ungated branch, which the balance brings to the latest branch's mean, and the port skew is read by sign-off and by the port report.
+     - ``make judge-tree``, ``make port-paths``, sign-off port skew
+   * - K20
+     - The branch step takes the cell closest to the latest mean and adds a delay cell only beyond 0.25 ns early, so a 700-register group near the root stays 0.245 ns early or comes 0.103 ns late.
+     - medium
+     - The threshold is 0.15 ns, the delay cell is chosen by the gap (clkbuf_2, clkdlybuf4s25_1 or clkdlybuf4s50_1), and the branch step is made again after each round. The joint choice of all three cells was not built.
+     - ``make judge-tree`` (run 19)
+   * - K21
+     - The levels are sized from the head down, so a mid whose leaves later take weaker cells arrives 0.085 ns early at ss, and the pass never returns to it.
+     - low
+     - The level balance runs twice.
+     - ``make judge-tree`` (run 19)
+   * - K22
+     - The inversion table gives 6 for bb_clk, but the net two stages above a leaf has 4 inversions, and the middle of the tree used by the tap is not defined.
+     - low
+     - The table lists 6 or 4. The tap compares the bb_clk buffer's output with the midpoint of the earliest and latest register arrivals, as the clock script computes it.
+     - ``make check-polarity``, ``make check-clock``
+
+The reviewer found these cases sound, within the findings above: lane 1
+balanced to lane 2 within 0.011 ns at ss and 0.009 ns at ff; SRAM rule 1 at
+ff within a bank mid with 0.14 ns of margin; the shift tree's polarity and
+skew; mod_data hold (6.2 ns at ff, 3.7 ns at ss); the port registers within
+about 0.25 ns of the mean; the leaves' slew at tt (0.083 to 0.142 ns); the
+shortest high phase of 6.49 ns at ss with a delay cell in the path; and the
+inversion counts of 6, 6, 6 and 7 for gated, ungated, macro and
+falling-edge paths.

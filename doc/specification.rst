@@ -469,7 +469,7 @@ stands and again after the bb_clk tap, and stops the stage on an odd one.
                                                                     tree
    Macro clock pin            as a gated register, the leaf a       6
                               clkinv_8 driving the pin alone
-   bb_clk                     a leaf's net or the net two stages    6
+   bb_clk                     a leaf's net, or the net two stages   6 or 4
                               above it, then a clkbuf_8 at the pin
    =========================  ====================================  =========
 
@@ -508,9 +508,9 @@ same 0.35 ns (clkinv_4 and clkinv_8), and each mux stage is already a single
 NAND gate. The sdlclkp_4 drives only the first inverter, because it takes
 0.52 ns into 0.05 pF. In an ungated branch a clkbuf_8 takes the gate's place
 (1.90 ns below the mux by ``doc/clock_plan/ungated.plan``), and its cell,
-the repeater's cell and, for a branch still early by more than 0.25 ns, a
+the repeater's cell and, for a branch still early by more than 0.15 ns, a
 delay cell between the root and the gate (clkbuf_2, clkdlybuf4s25_1 or
-clkdlybuf4s50_1) balance it against the latest branch. A gate's clock may
+clkdlybuf4s50_1) balance it against the latest branch. The delay cell is chosen by the gap, and the balance is made again after it. A gate's clock may
 come that late, because the gate's enable is launched from the tree's
 leaves about 2 ns after it.
 
@@ -550,9 +550,9 @@ cell's nets from the timer until they are estimated again, so each swap is
 followed by an estimate of those nets. The planned skew is the spread of one
 level's siblings after the balance, about 0.1 ns at each of the leaves, mids
 and upper levels and 0.15 ns between branches, 0.45 ns against the 0.6 ns
-bound. The baseband registers sit on the ungated branch by the baseband pins,
-whose mean the balance brings to the latest branch's, so that they keep the
-port-skew margin (registers on port paths within 0.5 ns of the mean arrival,
+bound. The baseband output registers lie by their pins at the left edge, about
+1.05 mm from the root, on one ungated branch, whose mean the balance brings
+to the latest branch's, so that they keep the port-skew margin (registers on port paths within 0.5 ns of the mean arrival,
 0.481 ns in run 18). bb_clk is taken from the leaf net nearest the baseband
 pins or the net two stages above it, whichever brings it nearer the middle of
 the tree.

@@ -82,4 +82,7 @@ pictures ``15_tree.png`` and ``15_tree_layout.png``.
         run from an empty                        (ff)    DRT)             (core L)
         folder at 85f6bc2,
         SIGNOFF PASS
+   19   tree trials on      not timed  -         -       -         -      3,755,477
+        placement (clock                                                  (core L)
+        inverters)
    ===  ==================  =========  ========  ======  ========  =====  ===========

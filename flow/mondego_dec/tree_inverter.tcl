@@ -44,8 +44,20 @@ set ::tree_reach         700.0
 # its macro (um)
 set ::tree_bank_mid_span 400.0
 
-# Cells within a branch chosen by level to balance it
-set ::tree_level_balance 1
+# Passes of the balance by level within each branch
+set ::tree_level_balance 2
+
+# Where the repeater stands on the way from the root to the heads, so that
+# its own net to the heads stays short
+set ::tree_repeat_fraction 0.5
+
+# Heads of a branch, at most this many tops each, all driven by the
+# repeater (0: one head)
+set ::tree_head_size     0
+
+# Sub-heads between the head and the tops, at most this many tops each, in
+# place of the repeater (0: none)
+set ::tree_subhead_size  0
 
 # Inverters below the gate: 6 (branch, repeater, head, top, mid, leaf) or 4,
 # where the head stands beside the gate and drives the tops over the
@@ -57,14 +69,14 @@ set ::tree_head_cells    {clkinv_16 clkinv_8}
 # repeater stays an inverter
 set ::tree_gate_cell     sky130_fd_sc_hd__clkbuf_8
 set ::tree_gate_cells    {clkbuf_8 clkbuf_4 clkbuf_2 clkdlybuf4s25_1 clkdlybuf4s50_1}
-set ::tree_repeat_cells  {clkinv_16 clkinv_8 clkinv_4 clkinv_2}
-set ::tree_input_cells   {clkinv_16 clkinv_8 clkinv_4 clkinv_2}
+set ::tree_repeat_cells  {clkinv_16 clkinv_8 clkinv_4 clkinv_2 clkinv_1}
+set ::tree_input_cells   {clkinv_16 clkinv_8 clkinv_4 clkinv_2 clkinv_1}
 set ::tree_repeat_choice all
 set ::tree_slew_limit    0.6
 set ::tree_input_lead    0.0
 
 # Delay cells before the gates of early branches
-set ::tree_pad_gap       0.25
+set ::tree_pad_gap       0.15
 set ::tree_pad_rounds    3
 set ::tree_pad_index     0
 
@@ -73,7 +85,7 @@ set ::tree_cap_mode      0
 set ::tree_wire_cap      0.00021
 set ::tree_leaf_load     0.10
 set ::tree_level_load    0.22
-set ::tree_pin_caps      {clkinv_16 0.0384 clkinv_8 0.0204 clkinv_4 0.0103 clkinv_2 0.0052}
+set ::tree_pin_caps      {clkinv_16 0.0384 clkinv_8 0.0204 clkinv_4 0.0103 clkinv_2 0.0052 clkinv_1 0.0036}
 
 # Knobs of a trial, read from the environment when set (MONDEGO_TREE_KNOBS is
 # a list of variable and value pairs, such as "tree_mid_size 5")
@@ -220,10 +232,22 @@ proc build_levels {name sinks banks} {
         lappend mids {*}[drive_groups ${name}_mid $groups $::tree_mid_cell]
     }
 
-    # Tops and the head
+    # Tops, sub-heads where set, and the head
     set groups [split_points [lmap inst $mids {inst_point $inst}] $::tree_top_size [dbu $::tree_top_span] $::tree_top_avoid]
     set tops [drive_groups ${name}_top $groups $::tree_top_cell]
-    set head [lindex [drive_groups ${name}_head [list [lmap inst $tops {inst_point $inst}]] $::tree_head_cell] 0]
+    set below $tops
+    if {$::tree_subhead_size} {
+        set groups [split_points [lmap inst $tops {inst_point $inst}] $::tree_subhead_size [dbu 100000] 0]
+        set below [drive_groups ${name}_sub $groups $::tree_top_cell]
+    }
+    if {$::tree_head_size} {
+        set groups [split_points [lmap inst $below {inst_point $inst}] $::tree_head_size [dbu 100000] 0]
+    } else {
+        set groups [list [lmap inst $below {inst_point $inst}]]
+    }
+    set heads [drive_groups ${name}_head $groups $::tree_head_cell]
+    set head  [lindex $heads 0]
+    set ::tree_heads $heads
 
     puts [format "levels   %-16s %4d sinks %d bank ports: %2d tops, %2d mids, %3d leaves, %d bank leaves on ordinary mids" $name \
         [llength $sinks] [llength $banks] [llength $tops] [llength $mids] [llength $leaves] [llength $::tree_far_bank_leaves]]
@@ -270,10 +294,20 @@ proc build_upper {name gate index slot root head} {
     [$branch_buffer findITerm A] connect $gate_net
     [output_iterm $branch_buffer] connect $branch_net
 
-    lassign [$head getLocation] head_x head_y
+    # With sub-heads the branch inverter drives the head over the distance
+    if {$::tree_subhead_size} {
+        lassign [$head getLocation] head_x head_y
+        set distance [expr {abs($head_x - $root_x) + abs($head_y - $root_y)}]
+        connect_pin [$head findITerm A] $branch_net
+        puts [format "upper    %-16s head %4.0f um from the root, driven by the branch inverter" $name \
+            [ord::dbu_to_microns $distance]]
+        return [dict create trunk $gate gate $gate branch_buffer $branch_buffer repeater $branch_buffer head $head short 1]
+    }
+
+    lassign [middle [lmap inst $::tree_heads {inst_point $inst}]] head_x head_y
     set distance [expr {abs($head_x - $root_x) + abs($head_y - $root_y)}]
     if {$distance > [dbu $::tree_reach]} {
-        lassign [repeater_point $root_x $root_y $head_x $head_y] repeat_x repeat_y
+        lassign [path_point $root_x $root_y $head_x $head_y $::tree_repeat_fraction] repeat_x repeat_y
         set short 0
     } else {
         lassign [list $x [expr {$root_y + [dbu 8.16]}]] repeat_x repeat_y
@@ -283,7 +317,7 @@ proc build_upper {name gate index slot root head} {
     set repeat_net [new_net dsp_clk_repeat_$index]
     [$repeater findITerm A] connect $branch_net
     [output_iterm $repeater] connect $repeat_net
-    connect_pin [$head findITerm A] $repeat_net
+    foreach inst $::tree_heads { connect_pin [$inst findITerm A] $repeat_net }
 
     lassign [$repeater getLocation] repeat_x repeat_y
     puts [format "upper    %-16s head %4.0f um from the root, repeater at %4.0f %4.0f%s" $name \
@@ -511,49 +545,7 @@ proc path_point {root_x root_y x y fraction} {
     return [lrange $best 1 2]
 }
 
-# ------------------------------------------------------------------------------
-# Polarity
-# ------------------------------------------------------------------------------
-
-# Every load below the root that is not a tree cell (a register, a macro
-# clock pin, a falling-edge register's own inverter, the bb_clk buffer) must
-# have an even number of tree inverters above it, as on the buffer tree.
-# Returns the number of loads; stops the stage on the first odd one.
-proc check_polarity {root} {
-    set queue [list [list [$root getNet] 0]]
-    set seen  {}
-    set loads 0
-    set odd   {}
-    while {[llength $queue]} {
-        set queue [lassign $queue item]
-        lassign $item net parity
-        if {[dict exists $seen [$net getName]]} continue
-        dict set seen [$net getName] 1
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            if {[tree_cell $inst]} {
-                set below [driven_net $inst]
-                if {$below eq ""} continue
-                set next [expr {[regexp {__clkinv_} [[$inst getMaster] getName]] ? 1 - $parity : $parity}]
-                lappend queue [list $below $next]
-                # A port on the net below (bb_clk) is a load too
-                foreach bterm [$below getBTerms] {
-                    incr loads
-                    if {$next} { lappend odd "port [$bterm getName]" }
-                }
-                continue
-            }
-            incr loads
-            if {$parity} { lappend odd "[$inst getName]/[[$iterm getMTerm] getName]" }
-        }
-    }
-    if {[llength $odd]} {
-        error "polarity: [llength $odd] of $loads loads below an odd number of tree inverters, first [lindex $odd 0]"
-    }
-    puts "polarity $loads loads below the root, each below an even number of tree inverters"
-    return $loads
-}
+source $::env(MONDEGO_FLOW)/polarity.tcl
 
 rename build_levels fixed_build_levels
 proc build_levels {name sinks banks} {
@@ -607,12 +599,16 @@ proc balance_levels {tree} {
         set name [dict get $branch name]
         set groups {}
         for {set depth 12} {$depth >= 3} {incr depth -1} { lappend groups up$depth }
-        foreach kinds [concat $groups top {{mid bank} {leaf read}}] {
+        foreach kinds [concat $groups head sub top {{mid bank} {leaf read}}] {
             set insts {}
             foreach inst [$block getInsts] {
                 if {[regexp "^${name}_([join $kinds |])_\\d+(_\\d+)?_buffer\$" [$inst getName]]} { lappend insts $inst }
             }
             if {[llength $insts] < 2} continue
+
+            # A net estimated again after a swap can differ from the whole
+            # estimate, so each level starts from a whole one
+            estimate_parasitics [expr {$::tree_balance_route ? "-global_routing" : "-placement"}]
             set means [lmap inst $insts {sink_mean [driven_net $inst]}]
             set target [tcl::mathfunc::max {*}$means]
             set limit [expr {[lindex $kinds 0] eq "leaf" ? 0.24 : $::tree_slew_limit}]
@@ -621,7 +617,7 @@ proc balance_levels {tree} {
                 if {$target - $mean < 0.02} continue
                 set current [[$inst getMaster] getName]
                 set best [list [expr {$target - $mean}] $current]
-                foreach cell {clkinv_16 clkinv_8 clkinv_4 clkinv_2} {
+                foreach cell {clkinv_16 clkinv_8 clkinv_4 clkinv_2 clkinv_1} {
                     swap_master $inst sky130_fd_sc_hd__$cell
                     set value [sink_mean [driven_net $inst]]
                     if {[load_slew $inst] > $limit} continue
@@ -675,10 +671,11 @@ proc pad_branches {tree} {
 rename balance_branches repeat_balance_branches
 proc balance_branches {tree} {
     repeat_balance_branches $tree
-    if {$::tree_level_balance} {
+    # A second pass corrects a level whose loads changed below it
+    for {set pass 0} {$pass < $::tree_level_balance} {incr pass} {
         balance_levels $tree
-        repeat_balance_branches $tree
     }
+    if {$::tree_level_balance} { repeat_balance_branches $tree }
     for {set round 0} {$round < $::tree_pad_rounds} {incr round} {
         if {![pad_branches $tree]} break
         repeat_balance_branches $tree

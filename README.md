@@ -31,8 +31,11 @@ levels and faults not applicable). Its layout is that of release 1.0.1
 dsp_clk insertion (4.772 ns wide, 4.781 ns narrow, against 3.5 ns) and skew
 (1.721 ns against 0.6 ns) of specification 6.6 are missed, and stand in
 `signoff/pending` after three tree structures (runs 07 to 15, 14 and 17),
-none of which came within 0.7 ns of the insertion bound. Release 1.0 (run
-11) is withdrawn, since its rebuild (run 12) failed sign-off.
+none of which came within 0.7 ns of the insertion bound. A fourth
+structure, a tree of clock inverters planned for release 1.2, was built and
+judged on release 1.1's placement in run 19 and missed both bounds before
+routing, so it was not routed and release 1.2 has not been built. Release
+1.0 (run 11) is withdrawn, since its rebuild (run 12) failed sign-off.
 
 ## RTL freeze
 
@@ -86,6 +89,30 @@ named below.
 | DRC and LVS | clean | clean (SRAMs as the kit's black boxes) | signoff drc, lvs, run 18 |
 
 ## Release notes
+
+### After release 1.1 (not released)
+
+The work towards release 1.2 is in the clock stage. The RTL, the flow up to
+placement and the released tree are unchanged.
+
+- Specification 6.6 plans a dsp_clk tree of clock inverters below each gate
+  (3.05 ns to the latest sink at ss by the kit's Liberty, 0.45 ns of skew),
+  and `scripts/stage_delays.py` derives its stage table from the plans in
+  `doc/clock_plan`. A review that read only the requirements and the plan
+  worked it through (design review, section 5, K16 to K22) and found the
+  insertion about 3.6 to 3.7 ns after routing.
+- `MONDEGO_TREE=inverter` builds it, checks the inverter count of every path
+  (`make check-polarity`), and balances it on global-route parasitics by
+  level and by branch, with delay cells before the gates of early branches.
+  Judged on release 1.1's placement in run 19 (`runs/19_tree_inverter.rst`),
+  no trial came within the bounds, so none was routed.
+- Tree cell swaps in the clock stage dropped the wire parasitics of the
+  swapped cell's nets from the timer, so the balance of the trial trees chose
+  cells against bare pins. The inverter and repeater builders now estimate
+  those nets again after each swap. The released tree's balance has the same
+  defect and was left as released.
+- Specification 9.3 states why the scan ports are timed in wide and narrow
+  mode, where scan_en is held low.
 
 ### Release 1.1 (commit 85f6bc2, run 18)
 
@@ -310,6 +337,7 @@ a limit) and tt (22) and passed at ff, as it should.
 | `make check-scan` | scan shift simulation on the final netlist (`check-scan-bad`) |
 | `make check-clock` | insertion, skew and phase in each mode (`check-clock-bad`) |
 | `make judge-tree` | the clock stage's tree on global-route parasitics, before routing (a report) |
+| `make check-polarity` | inverter count of every path of an inverter tree on the clock stage's database (`check-polarity-bad`) |
 | `make port-paths` | worst setup and hold slack by port group in each mode at ss, tt and ff, with the worst mod_data and baseband paths (a report) |
 | `make check-sram-order` | SRAM clock order at ss and ff (`check-sram-order-bad`) |
 | `make views` | views for chip integration in `build/views`, checked (`views-bad`), integration notes, section 6 |
@@ -345,6 +373,11 @@ does not measure, and each has a bad variant that was seen to fail.
   they sit on the source clocks above it), and the shortest high and low phase
   from rise and fall arrivals, one mode a session at ss on the extracted
   layout. The bad variant reads the placed database, which has no tree.
+- Tree polarity (`flow/mondego_dec/polarity.tcl`, run by the clock stage of
+  the inverter tree and by `make check-polarity`): every register, macro
+  clock pin and the bb_clk port below the test mux has an even number of
+  the tree's inverters above it. The bad variant takes one leaf inverter out
+  of its path.
 - SRAM clock order (`flow/mondego_dec/sram_order.tcl`): read-data registers no
   later than the macro's clock pin, input registers no earlier, and every
   macro input at least 0.1 ns after the pin's edge, at ss and ff, each with

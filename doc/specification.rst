@@ -503,16 +503,18 @@ ss without the derate. Loads count 0.2 fF/um of wire. The delays come from
 With the port buffer and the two muxes as measured in run 18 (0.997 ns to
 the test mux output), the plan sums to 3.05 ns, within about 3.1 ns before
 routing adds its 0.3 to 0.4 ns. The port buffer and the NAND muxes keep
-their cells. A pair of clock inverters in the port buffer's place takes the
-same 0.35 ns (clkinv_4 and clkinv_8), and each mux stage is already a single
-NAND gate. The sdlclkp_4 drives only the first inverter, because it takes
-0.52 ns into 0.05 pF. In an ungated branch a clkbuf_8 takes the gate's place
-(1.90 ns below the mux by ``doc/clock_plan/ungated.plan``), and its cell,
-the repeater's cell and, for a branch still early by more than 0.15 ns, a
-delay cell between the root and the gate (clkbuf_2, clkdlybuf4s25_1 or
-clkdlybuf4s50_1) balance it against the latest branch. The delay cell is chosen by the gap, and the balance is made again after it. A gate's clock may
-come that late, because the gate's enable is launched from the tree's
-leaves about 2 ns after it.
+their cells. A pair of clock inverters (clkinv_4 and clkinv_8) in the port
+buffer's place gains only 0.03 ns on the rising edge into 0.03 pF (0.224
+against 0.250 ns at 0.1 ns of input slew), and each mux stage is already a
+single NAND gate. The sdlclkp_4 drives only the first inverter, because it
+takes 0.52 ns into 0.05 pF. In an ungated branch a clkbuf_8 takes the gate's
+place (1.90 ns below the mux by ``doc/clock_plan/ungated.plan``), and its
+cell, the repeater's cell and, for a branch still early by more than 0.15 ns,
+a delay cell between the root and the gate (clkbuf_2, clkdlybuf4s25_1 or
+clkdlybuf4s50_1, chosen by the gap) balance it against the latest branch,
+with the balance made again after each delay cell. A gate's clock may come
+that late, because the gate's enable is launched from the tree's leaves
+about 2 ns after it.
 
 The duty-cycle distortion of the path is small, because the inverters
 alternate the edge that each of them drives. By the same plan the falling
@@ -573,7 +575,16 @@ were the four-stage tree with cloned gates (run 14, 4.86 ns at best) and the
 seven-stage tree with repeaters (``MONDEGO_TREE=repeat``, run 17, 5.17 ns and
 1.27 ns at best, against 4.42 ns and 1.38 ns for the release tree on the same
 placement). Both lost to routing detours round lane 1's macros, and neither
-was routed.
+was routed. The inverter tree of this section was judged in seventeen trials
+of its fixed and load-bounded forms in run 19. The best, the fixed form with
+three tops a head, every head driven by a repeater three quarters of the way
+to the heads and no balance by level, gave 4.196 ns and 1.026 ns (the release
+tree 4.417 ns and 1.384 ns on the same placement). Its stages down to the
+repeater and below the tops came out near the plan, but the heads and tops of
+lanes 1 and 2 join loads on both sides of a bank, and global routing takes
+their nets round the macro (1.41 ns for the two stages against 0.59 ns
+planned). It was not routed, and the releases keep the ten-stage buffer tree.
+The builder's defaults are that trial's settings.
 
 The tree of releases 1.0 and 1.0.1 had ten stages from the clk_a pin to its
 latest sink, with a head, a top, a mid and, below a bank mid, a macro leaf

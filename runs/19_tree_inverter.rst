@@ -81,11 +81,89 @@ remains over each branch.
    I      5.134      1.771   6.310   318     as H, sub-heads of three tops each in place
                                              of the repeater
    J      5.568      2.317   6.358   59      as I, mids may lie across a macro
+   K      4.913      1.232   6.204   81      as H, two passes of the balance by level,
+                                             clkinv_1 among the cells, each level from a
+                                             whole estimate, delay cells from 0.15 ns early
+   L      4.975      1.539   6.227   87      as K, six mids a top
+   M      4.913      1.232   6.204   81      as K, bank leaves within 600 um of the pin
+                                             (the same tree as K)
+   N      6.183      2.517   6.244   233     as K, three tops a head, every head driven by
+                                             the repeater
+   O      5.234      1.238   6.208   78      as N, two tops a head
+   P      4.336      1.100   6.456   67      as N without the balance by level
+   Q      4.196      1.026   6.366   5       as P, the repeater three quarters of the way
+                                             to the heads
    =====  =========  ======  ======  ======  ===============================================
 
 The release tree (the ten-stage buffer tree) judged 4.417 ns and 1.384 ns on
 release 1.0.1's identical placement in run 17, and 4.772 ns and 1.721 ns
 routed in run 18.
+
+Best trial
+----------
+
+The builder's defaults are now trial Q's settings, so that
+``MONDEGO_TREE=inverter`` alone builds it.
+
+Trial Q came closest on both figures, 4.196 ns and 1.026 ns, against 4.417 ns
+and 1.384 ns for the release tree on the same placement, with 98% of the
+registers within 0.6 ns of each other (1% at 3.530 ns, 99% at 4.130 ns). Its
+stages to the latest and the earliest sink are set against the plan in the
+next table (ss, wide, from the clk_a pin).
+
+.. table:: Trial Q against the plan (ns)
+
+   ==========  =========  ==================================  ==================================
+   Stage       Planned    Latest sink: lane 1 delay bank      Earliest sink: lane 2 coefficient
+                          input register din0_q[28]           bank input register addr1_q[6]
+   ==========  =========  ==================================  ==================================
+   Port, muxes 0.997      1.032                               1.032
+   Delay cell  -          0.238 (clkbuf_2)                    -
+   Gate        0.469      0.451                               0.480
+   Branch      0.264      0.216                               0.243
+   Repeater    0.244      0.321                               0.579
+   Head        0.294      0.637                               0.384
+   Top         0.293      0.771                               0.246
+   Mid         0.293      0.303 (bank mid)                    0.141
+   Leaf        0.200      0.224 (clkinv_8)                    0.066 (clkinv_1)
+   Sum         3.054      4.196                               3.170
+   ==========  =========  ==================================  ==================================
+
+.. code-block:: text
+
+   Tree: 4002 sinks, 493 buffers, inverters and gates
+   spread  mean 3.845 ns, 1% 3.530, 50% 3.832, 99% 4.130; 5 of 3997 sinks beyond 0.5 ns of the mean
+   slew    424 clock pins over 0.24 ns at ss
+           0.717 ns at lanes1_lane_gate_top_1_buffer on lanes1_lane_gate_head_0
+   wide    insertion  4.196 ns  skew  1.026 ns  shortest phase  6.366 ns
+           bb_clk    3.678
+
+.. figure:: 19_tree.png
+
+   The dsp_clk tree of trial Q by level on its clock stage database, with
+   flight lines from each driver (``tree_dump.tcl`` and ``tree_picture.py``
+   run by hand on that database and a DEF written from it). Levels 1 to 3
+   are the gates (or the delay cells before them), branch inverters and
+   repeaters of the branches without delay cells, 4 the heads, 5 the tops, 6
+   the mids and bank mids, 7 the leaves. A branch with delay cells has its
+   levels shifted by their number (levels 8 to 10).
+
+Cause
+-----
+
+The stages down to the repeater and below the top came out near the plan.
+The heads and tops of lane 1 and lane 2 did not: their nets join loads on
+both sides of a bank, and global routing takes them round the macro (up to
+0.72 ns of slew at a top's input), as the review's case K16 estimated. The
+latest sink is a lane 1 register below such a head and top (1.41 ns for the
+two stages against 0.59 ns planned). The earliest is a lane 2 input register
+on a small leaf under a light mid, which the balance by branch cannot slow
+without slowing its whole lane, and the balance by level, which could, made
+the other trials later by more than it gained (trials K to O against H, P
+and Q). The insertion bound would need the heads and tops to keep to the
+plan, which on this floorplan means a separate head for each side of each
+bank, the gate cloned per side (K16), and the skew bound a balance of the
+small subtrees that does not raise the latest sink.
 
 Setup since run 12
 ------------------
@@ -120,3 +198,19 @@ with its required time unchanged. That accounts for about 0.36 ns of the
 0.457 ns. The remaining 0.1 ns, the run 12 layout's own worst path and the
 slack of this path in run 12 (at least +0.985 ns, its worst over all
 endpoints) were not determined.
+
+Not done
+--------
+
+- No trial met the bounds with margin, so no inverter tree was routed, and
+  no ``make check-clock``, ``make check-sram-order`` or ``make port-paths``
+  figures exist for one. The hold and port paths before and after, which the
+  record of a routed tree would give, are therefore not given. Release 1.1's
+  port paths are in run 18's record.
+- The bank side split with cloned gates (K16) and a joint choice of the
+  delay cell, gate-place cell and repeater cell (K20) were not built.
+- The trials were judged in wide mode only. Narrow mode has the same tree
+  below the test mux, and shift mode adds only the scan_clk buffers above it.
+- The SRAM clock order of the trial trees was printed by the clock stage for
+  each port (on the trial's own parasitics) but not checked by the project's
+  check, which needs a routed database.

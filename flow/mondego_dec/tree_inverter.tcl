@@ -15,6 +15,8 @@
 # Settings
 # ------------------------------------------------------------------------------
 
+# The defaults are those of the best judged trial (run 19, trial Q)
+
 set ::tree_cell          sky130_fd_sc_hd__clkinv_16
 set ::tree_branch_cell   sky130_fd_sc_hd__clkinv_16
 set ::tree_head_cell     sky130_fd_sc_hd__clkinv_16
@@ -27,11 +29,11 @@ set ::tree_macro_cell    sky130_fd_sc_hd__clkinv_8
 # Group sizes and spans (um)
 set ::tree_leaf_size     20
 set ::tree_leaf_span     300.0
-set ::tree_mid_size      4
+set ::tree_mid_size      5
 set ::tree_mid_span      450.0
-set ::tree_mid_avoid     0
+set ::tree_mid_avoid     1
 set ::tree_top_size      4
-set ::tree_top_span      600.0
+set ::tree_top_span      100000.0
 set ::tree_top_avoid     0
 set ::tree_bank_size     24
 set ::tree_bank_span     500.0
@@ -44,16 +46,20 @@ set ::tree_reach         700.0
 # its macro (um)
 set ::tree_bank_mid_span 400.0
 
+# What the balance by level aligns: the mean or the latest register arrival
+# below each inverter
+set ::tree_level_measure mean
+
 # Passes of the balance by level within each branch
-set ::tree_level_balance 2
+set ::tree_level_balance 0
 
 # Where the repeater stands on the way from the root to the heads, so that
 # its own net to the heads stays short
-set ::tree_repeat_fraction 0.5
+set ::tree_repeat_fraction 0.75
 
 # Heads of a branch, at most this many tops each, all driven by the
 # repeater (0: one head)
-set ::tree_head_size     0
+set ::tree_head_size     3
 
 # Sub-heads between the head and the tops, at most this many tops each, in
 # place of the repeater (0: none)
@@ -587,6 +593,33 @@ proc load_slew {inst} {
     return $slew
 }
 
+# Latest register arrival below a net
+proc sink_last {net} {
+    set latest -1e9
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[tree_cell $inst]} {
+                set below [driven_net $inst]
+                if {$below ne ""} { lappend queue $below }
+                continue
+            }
+            set value [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+            if {$value eq "-INF" || $value eq "INF"} continue
+            set latest [expr {max($latest, $value)}]
+        }
+    }
+    return $latest
+}
+
+proc level_measure {inst} {
+    if {$::tree_level_measure eq "latest"} { return [sink_last [driven_net $inst]] }
+    return [sink_mean [driven_net $inst]]
+}
+
 # Within each branch, top-down, each top, mid and ordinary leaf takes the
 # inverter that brings the mean arrival of its sinks closest to the latest
 # such mean among its level in the branch, within the slew limits (0.24 ns at
@@ -609,7 +642,7 @@ proc balance_levels {tree} {
             # A net estimated again after a swap can differ from the whole
             # estimate, so each level starts from a whole one
             estimate_parasitics [expr {$::tree_balance_route ? "-global_routing" : "-placement"}]
-            set means [lmap inst $insts {sink_mean [driven_net $inst]}]
+            set means [lmap inst $insts {level_measure $inst}]
             set target [tcl::mathfunc::max {*}$means]
             set limit [expr {[lindex $kinds 0] eq "leaf" ? 0.24 : $::tree_slew_limit}]
             set changed 0
@@ -619,8 +652,9 @@ proc balance_levels {tree} {
                 set best [list [expr {$target - $mean}] $current]
                 foreach cell {clkinv_16 clkinv_8 clkinv_4 clkinv_2 clkinv_1} {
                     swap_master $inst sky130_fd_sc_hd__$cell
-                    set value [sink_mean [driven_net $inst]]
+                    set value [level_measure $inst]
                     if {[load_slew $inst] > $limit} continue
+                    if {$::tree_level_measure eq "latest" && $value > $target} continue
                     if {abs($target - $value) < [lindex $best 0]} {
                         set best [list [expr {abs($target - $value)}] sky130_fd_sc_hd__$cell]
                     }
@@ -628,7 +662,7 @@ proc balance_levels {tree} {
                 swap_master $inst [lindex $best 1]
                 if {[lindex $best 1] ne $current} { incr changed }
             }
-            set means [lmap inst $insts {sink_mean [driven_net $inst]}]
+            set means [lmap inst $insts {level_measure $inst}]
             puts [format "level    %-16s %-10s %2d of %2d resized, means %6.3f to %6.3f ns, target %6.3f ns" $name \
                 [join $kinds /] $changed [llength $insts] [expr {[tcl::mathfunc::min {*}$means] - $::root_arrival}] \
                 [expr {[tcl::mathfunc::max {*}$means] - $::root_arrival}] [expr {$target - $::root_arrival}]]

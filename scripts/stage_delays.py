@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Stage delays of a clock path from the kit's Liberty tables.
-
-Usage: stage_delays.py LIBERTY SLEW PLAN
+# ==============================================================================
+# stage_delays.py : clock path stage delays from Liberty tables
+# ==============================================================================
+"""Usage: stage_delays.py LIBERTY SLEW PLAN
 
 PLAN is a text file with one stage a line: a name, a cell (without the
 library prefix), the output pin, the input pin, and the load in pF that the

@@ -99,8 +99,8 @@ placement and the released tree are unchanged.
   (3.05 ns to the latest sink at ss by the kit's Liberty, 0.45 ns of skew),
   and `scripts/stage_delays.py` derives its stage table from the plans in
   `doc/clock_plan`. A review that read only the requirements and the plan
-  worked it through (design review, section 5, K16 to K22) and found the
-  insertion about 3.6 to 3.7 ns after routing.
+  worked it through (design review, section 5, K16 to K22) and estimated the
+  insertion at about 3.6 to 3.7 ns after routing.
 - `MONDEGO_TREE=inverter` builds it, checks the inverter count of every path
   (`make check-polarity`), and balances it on global-route parasitics by
   level and by branch, with delay cells before the gates of early branches.

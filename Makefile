@@ -7,6 +7,8 @@ SHELL       := /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT  ?= /opt/pdk
+# The platform's configuration reads the kit's root from the environment
+export PDK_ROOT
 NUM_CORES ?= 8
 CPU_SET   ?= 0-7
 

@@ -575,7 +575,7 @@ were the four-stage tree with cloned gates (run 14, 4.86 ns at best) and the
 seven-stage tree with repeaters (``MONDEGO_TREE=repeat``, run 17, 5.17 ns and
 1.27 ns at best, against 4.42 ns and 1.38 ns for the release tree on the same
 placement). Both lost to routing detours round lane 1's macros, and neither
-was routed. The inverter tree of this section was judged in seventeen trials
+was routed. The inverter tree of this section was judged in nineteen trials
 of its fixed and load-bounded forms in run 19. The best, the fixed form with
 three tops a head, every head driven by a repeater three quarters of the way
 to the heads and no balance by level, gave 4.196 ns and 1.026 ns (the release
@@ -583,8 +583,10 @@ tree 4.417 ns and 1.384 ns on the same placement). Its stages down to the
 repeater and below the tops came out near the plan, but the heads and tops of
 lanes 1 and 2 join loads on both sides of a bank, and global routing takes
 their nets round the macro (1.41 ns for the two stages against 0.59 ns
-planned). It was not routed, and the releases keep the ten-stage buffer tree.
-The builder's defaults are that trial's settings.
+planned). The least skew, 0.985 ns, came from a balance by level on the
+latest register below each inverter, at 4.417 ns of insertion. No trial was
+routed, and the releases keep the ten-stage buffer tree. The builder's
+defaults are the settings of the 4.196 ns trial.
 
 The tree of releases 1.0 and 1.0.1 had ten stages from the clk_a pin to its
 latest sink, with a head, a top, a mid and, below a bank mid, a macro leaf

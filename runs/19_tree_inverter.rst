@@ -93,6 +93,10 @@ remains over each branch.
    P      4.336      1.100   6.456   67      as N without the balance by level
    Q      4.196      1.026   6.366   5       as P, the repeater three quarters of the way
                                              to the heads
+   R      4.417      0.985   6.049   3       as Q, two passes of the balance by level on
+                                             the latest register below each inverter,
+                                             never past the level's latest
+   S      5.581      1.923   6.237   468     as R, two tops a head
    =====  =========  ======  ======  ======  ===============================================
 
 The release tree (the ten-stage buffer tree) judged 4.417 ns and 1.384 ns on
@@ -105,9 +109,17 @@ Best trial
 The builder's defaults are now trial Q's settings, so that
 ``MONDEGO_TREE=inverter`` alone builds it.
 
-Trial Q came closest on both figures, 4.196 ns and 1.026 ns, against 4.417 ns
-and 1.384 ns for the release tree on the same placement, with 98% of the
-registers within 0.6 ns of each other (1% at 3.530 ns, 99% at 4.130 ns). Its
+Trial Q came closest on insertion and nearly closest on skew, 4.196 ns and
+1.026 ns, against 4.417 ns and 1.384 ns for the release tree on the same
+placement, with 98% of the registers within 0.6 ns of each other (1% at
+3.530 ns, 99% at 4.130 ns). Trial R, which balances by level on the latest
+register below each inverter, gave the least skew, 0.985 ns, but 4.417 ns of
+insertion and a shortest phase of 6.049 ns, 49 ps over the 6.0 ns bound,
+from the clkinv_1 and clkinv_2 cells that it chose. Both of its extremes lie
+under lane 2's coefficient bank port 1: the earliest an input register below
+a clkinv_1 top, a clkinv_2 mid and a clkinv_1 leaf (3.432 ns), the latest a
+read-data register below a clkinv_4 bank mid (4.417 ns), so even the weakest
+inverters could not slow that port's small subtree to its siblings. Its
 stages to the latest and the earliest sink are set against the plan in the
 next table (ss, wide, from the clk_a pin).
 

@@ -107,7 +107,7 @@ placement and the released tree are unchanged.
   Judged on release 1.1's placement in run 19 (`runs/19_tree_inverter.rst`),
   no trial came within the bounds, so none was routed. The best gave
   4.196 ns of insertion and 1.026 ns of skew (the release tree 4.417 ns and
-  1.384 ns on the same placement). The heads and tops of lanes 1 and 2 join
+  1.384 ns on the same placement), and the least skew was 0.985 ns. The heads and tops of lanes 1 and 2 join
   loads on both sides of a bank, and global routing takes their nets round
   the macro.
 - Tree cell swaps in the clock stage dropped the wire parasitics of the

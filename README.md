@@ -284,7 +284,13 @@ macro in the notch. That CI placement also failed the floorplan check's
 far-lane rule on far_write (65% of its path), which found a fault of the
 far-lane step (it counted the clock pin as fan-in), fixed in commit b936322.
 
-`.ci/run` on a clean clone of commit 85ec39e with an empty HOME, on the
+`.ci/run` on a clean clone of commit 20848b0, with an empty HOME and an
+environment holding only PATH (flow on cores 4 to 7, function checks on 12
+to 14, beside the tree trials of run 19), gave 6 passed, 0 failed in 21
+minutes 49 seconds. The same run of the commit before it stopped in
+synthesis, because the platform's configuration reads the kit's root from
+the environment, which the Makefile now exports. `.ci/run` on a clean clone
+of commit 85ec39e with an empty HOME, on the
 machine's 15 cores (flow on 0 to 7, function checks on 8 to 14), gave 6
 passed, 0 failed in 20 minutes 57 seconds; on a clean clone of commit
 6574c4a, on cores 8 to 14 (flow on 8 to 11, function checks on 12 to 14)

@@ -14,6 +14,7 @@ module dsp_registers #(
     input  wire [31:0] ring_write_data,
     output reg         dsp_ready,
     output reg         dsp_done,
+    output reg         dsp_busy,
     output reg  [31:0] dsp_read_data,
     output reg         run,
     output reg         tune_enable,
@@ -149,13 +150,17 @@ module dsp_registers #(
     // After a reset the request must be seen low once before it is answered,
     // so that no request from before the reset is carried out after it.
     // dsp_read_data has no reset because the ring side may sample it just as
-    // a reset drops dsp_ready.
+    // a reset drops dsp_ready. dsp_busy holds the node off from taking the
+    // request away and raising it again for another frame before this side
+    // is back in idle, because a request that is low only while dsp_clk is
+    // stopped is never seen low here.
     always @(posedge clk) begin
         if (reset) begin
             state           <= STATE_IDLE;
             armed           <= 1'b0;
             dsp_ready       <= 1'b0;
             dsp_done        <= 1'b0;
+            dsp_busy        <= 1'b0;
             coef_request    <= 1'b0;
             coef_write      <= 1'b0;
             access_address  <= 16'd0;
@@ -185,6 +190,7 @@ module dsp_registers #(
                         access_address <= ring_address;
                         access_write   <= ring_write;
                         access_data    <= ring_write_data;
+                        dsp_busy       <= 1'b1;
                         state          <= STATE_DECODE;
                     end
                 end
@@ -213,6 +219,7 @@ module dsp_registers #(
                 STATE_READY: begin
                     if (!request_seen) begin
                         dsp_ready <= 1'b0;
+                        dsp_busy  <= 1'b0;
                         state     <= STATE_IDLE;
                     end else if (commit_seen && access_write) begin
                         if (coefficient_hit && plan_word) begin
@@ -260,6 +267,7 @@ module dsp_registers #(
                     if (!request_seen) begin
                         dsp_ready <= 1'b0;
                         dsp_done  <= 1'b0;
+                        dsp_busy  <= 1'b0;
                         state     <= STATE_IDLE;
                     end
                 end
@@ -285,13 +293,25 @@ module dsp_registers #(
     assign coef_write_data      = access_data;
 
     // The gate stays open one edge past a TUNE_CODE write, so that mod_tune
-    // follows the code also while the datapath is stopped.
-    reg tune_code_follow;
+    // follows the code also while the datapath is stopped. After run falls it
+    // stays open three more edges, so the engine takes the flush and a step
+    // under way reaches mod_tune then or never.
+    reg       tune_code_follow;
+    reg [1:0] run_drain;
 
     always @(posedge clk) begin
         tune_code_follow <= tune_code_write;
     end
 
-    assign lms_clock_enable = run | reset | tune_code_write | tune_code_follow;
+    always @(posedge clk) begin
+        if (reset)
+            run_drain <= 2'd0;
+        else if (run)
+            run_drain <= 2'd3;
+        else if (run_drain != 2'd0)
+            run_drain <= run_drain - 2'd1;
+    end
+
+    assign lms_clock_enable = run | (run_drain != 2'd0) | reset | tune_code_write | tune_code_follow;
 
 endmodule

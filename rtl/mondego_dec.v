@@ -99,6 +99,7 @@ module mondego_dec #(
     wire [31:0] ring_write_data;
     wire        dsp_ready;
     wire        dsp_done;
+    wire        dsp_busy;
     wire [31:0] dsp_read_data;
 
     wire        run;
@@ -144,6 +145,7 @@ module mondego_dec #(
         .ring_write_data (ring_write_data),
         .dsp_ready       (dsp_ready),
         .dsp_done        (dsp_done),
+        .dsp_busy        (dsp_busy),
         .dsp_read_data   (dsp_read_data)
     );
 
@@ -159,6 +161,7 @@ module mondego_dec #(
         .ring_write_data      (ring_write_data),
         .dsp_ready            (dsp_ready),
         .dsp_done             (dsp_done),
+        .dsp_busy             (dsp_busy),
         .dsp_read_data        (dsp_read_data),
         .run                  (run),
         .tune_enable          (tune_enable),

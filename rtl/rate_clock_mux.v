@@ -26,6 +26,7 @@ module rate_clock_mux (
     // fallen, because the ring_clk synchronizer lags by two cycles.
     localparam [4:0] SETTLE_CYCLES  = 5'd3;
     localparam [4:0] TIMEOUT_CYCLES = 5'd15;
+    localparam [4:0] ARM_CYCLES     = 5'd12;
 
     reg  [1:0] state;
     reg  [4:0] timer;
@@ -35,6 +36,8 @@ module rate_clock_mux (
     reg        clear_a_n;
     reg        clear_b_n;
     reg        timed_out;
+    reg        probe_a_n;
+    reg        probe_b_n;
 
     wire       enable_a_ring;
     wire       enable_b_ring;
@@ -57,11 +60,19 @@ module rate_clock_mux (
     wire outgoing_off     = (timer >= SETTLE_CYCLES) && !outgoing_enabled;
     wire outgoing_stopped = timer == TIMEOUT_CYCLES;
 
-    // A reset wants clk_a at once and leaves both clears released, so the
-    // interlock below carries out the change without touching a running phase.
-    // The outgoing side is cleared directly only once it is off or timed out,
-    // and stays cleared while deselected, so no stale synchronizer state can
-    // enable it when its clock restarts.
+    // Each request rises through a two-stage synchronizer in its own clock
+    // and clears that synchronizer at once when it falls, so the enable of a
+    // deselected side can only fall, at its clock's next falling edge.
+    //
+    // A reset wants clk_a at once and leaves both clears released, so a
+    // running, selected clk_a keeps running. The interlock holds clk_a off
+    // until enable_b, which can then only fall, is seen low.
+    //
+    // An outgoing clock that stops before its enable falls is cleared at the
+    // timeout. Its activity flop is armed three cycles before, and a rising
+    // edge after that holds the clear off, so a clock that has started again
+    // is never cut in a phase and its enable falls at its next falling edge.
+    // A deselected side stays cleared.
     always @(posedge ring_clk or negedge ring_reset_n) begin
         if (!ring_reset_n) begin
             state      <= STATE_DROP;
@@ -72,10 +83,19 @@ module rate_clock_mux (
             clear_a_n  <= 1'b1;
             clear_b_n  <= 1'b1;
             timed_out  <= 1'b0;
+            probe_a_n  <= 1'b0;
+            probe_b_n  <= 1'b0;
         end else begin
             case (state)
                 STATE_DROP: begin
                     timer <= timer + 5'd1;
+                    if (timer == ARM_CYCLES) begin
+                        if (selected_b) begin
+                            probe_a_n <= 1'b1;
+                        end else begin
+                            probe_b_n <= 1'b1;
+                        end
+                    end
                     if (outgoing_off || outgoing_stopped) begin
                         state <= STATE_RAISE;
                         if (selected_b) begin
@@ -101,6 +121,11 @@ module rate_clock_mux (
                         request_a  <= 1'b0;
                         request_b  <= 1'b0;
                         timed_out  <= 1'b0;
+                        if (rate_select) begin
+                            probe_b_n <= 1'b0;
+                        end else begin
+                            probe_a_n <= 1'b0;
+                        end
                     end else if (state == STATE_RAISE && incoming_enabled) begin
                         state <= STATE_IDLE;
                     end
@@ -118,18 +143,20 @@ module rate_clock_mux (
     wire request_a_meta;
     wire request_a_synced;
     wire enable_b_at_a;
+    wire running_a;
+    wire enable_a_clear_n;
 
     sky130_fd_sc_hd__dfrtp_1 u_request_a_meta (
         .CLK     (clk_a),
-        .D       (request_a),
-        .RESET_B (clear_a_n),
+        .D       (1'b1),
+        .RESET_B (request_a),
         .Q       (request_a_meta)
     );
 
     sky130_fd_sc_hd__dfrtp_1 u_request_a_sync (
         .CLK     (clk_a),
         .D       (request_a_meta),
-        .RESET_B (clear_a_n),
+        .RESET_B (request_a),
         .Q       (request_a_synced)
     );
 
@@ -141,10 +168,23 @@ module rate_clock_mux (
 
     wire next_enable_a = request_a_synced & ~enable_b_at_a;
 
+    sky130_fd_sc_hd__dfrtp_1 u_running_a (
+        .CLK     (clk_a),
+        .D       (1'b1),
+        .RESET_B (probe_a_n),
+        .Q       (running_a)
+    );
+
+    sky130_fd_sc_hd__or2_2 u_enable_a_clear (
+        .A (clear_a_n),
+        .B (running_a),
+        .X (enable_a_clear_n)
+    );
+
     sky130_fd_sc_hd__dfrtn_1 u_enable_a (
         .CLK_N   (clk_a),
         .D       (next_enable_a),
-        .RESET_B (clear_a_n),
+        .RESET_B (enable_a_clear_n),
         .Q       (enable_a)
     );
 
@@ -155,18 +195,20 @@ module rate_clock_mux (
     wire request_b_meta;
     wire request_b_synced;
     wire enable_a_at_b;
+    wire running_b;
+    wire enable_b_clear_n;
 
     sky130_fd_sc_hd__dfrtp_1 u_request_b_meta (
         .CLK     (clk_b),
-        .D       (request_b),
-        .RESET_B (clear_b_n),
+        .D       (1'b1),
+        .RESET_B (request_b),
         .Q       (request_b_meta)
     );
 
     sky130_fd_sc_hd__dfrtp_1 u_request_b_sync (
         .CLK     (clk_b),
         .D       (request_b_meta),
-        .RESET_B (clear_b_n),
+        .RESET_B (request_b),
         .Q       (request_b_synced)
     );
 
@@ -178,10 +220,23 @@ module rate_clock_mux (
 
     wire next_enable_b = request_b_synced & ~enable_a_at_b;
 
+    sky130_fd_sc_hd__dfrtp_1 u_running_b (
+        .CLK     (clk_b),
+        .D       (1'b1),
+        .RESET_B (probe_b_n),
+        .Q       (running_b)
+    );
+
+    sky130_fd_sc_hd__or2_2 u_enable_b_clear (
+        .A (clear_b_n),
+        .B (running_b),
+        .X (enable_b_clear_n)
+    );
+
     sky130_fd_sc_hd__dfrtn_1 u_enable_b (
         .CLK_N   (clk_b),
         .D       (next_enable_b),
-        .RESET_B (clear_b_n),
+        .RESET_B (enable_b_clear_n),
         .Q       (enable_b)
     );
 

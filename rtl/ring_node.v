@@ -18,6 +18,7 @@ module ring_node (
     output reg  [31:0] ring_write_data,
     input  wire        dsp_ready,
     input  wire        dsp_done,
+    input  wire        dsp_busy,
     input  wire [31:0] dsp_read_data
 );
 
@@ -88,6 +89,7 @@ module ring_node (
 
     wire ready_seen;
     wire done_seen;
+    wire busy_seen;
 
     sync_cell u_ready_sync (
         .clk (ring_clk),
@@ -101,7 +103,13 @@ module ring_node (
         .q   (done_seen)
     );
 
-    wire handshake_idle = !frame_active && !ring_request && !ring_commit && !ready_seen && !done_seen;
+    sync_cell u_busy_sync (
+        .clk (ring_clk),
+        .d   (dsp_busy),
+        .q   (busy_seen)
+    );
+
+    wire handshake_idle = !frame_active && !ring_request && !ring_commit && !ready_seen && !done_seen && !busy_seen;
     wire start_access   = frame_addressed && !ring_register_hit && handshake_idle;
     wire waiting_ready  = ring_request && !ring_commit;
     wire ready_in_time  = waiting_ready && ready_seen;

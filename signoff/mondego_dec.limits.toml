@@ -4,7 +4,7 @@
 
 kind  = "block"
 kit   = "sky130hd"
-cells = 74000                      # ceiling: twice the 37,000-cell estimate
+cells = 37000                      # the requirement's estimate; the size check allows 1.5 times it
 
 [limits]
 ir_drop_pct = 3.0

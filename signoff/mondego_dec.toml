@@ -67,13 +67,23 @@ reason = "both resets enter through two-stage synchronizers in their own clock (
 [[crossing]]
 scheme = "reset"
 from   = ["u_rate_mux.clear_a_n", "u_rate_mux.clear_b_n"]
-reason = "the controller clears a deselected side's enable and request flops directly, and releases them only while that side's request is low (specification 6.2)"
+reason = "the controller clears a deselected side's enable flop directly, and releases it only while that side's request is low (specification 6.2)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_rate_mux.request_a", "u_rate_mux.request_b"]
+reason = "each request clears its side's two-stage request synchronizer when it falls, and rises through it (specification 6.2)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_rate_mux.probe_a_n", "u_rate_mux.probe_b_n"]
+reason = "the controller arms an outgoing side's activity flop before the timeout; the flop's only input is tied high (specification 6.2)"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_rate_mux.request_a", "u_rate_mux.request_b", "u_registers.dsp_done", "u_registers.dsp_ready",
+from   = ["u_registers.dsp_done", "u_registers.dsp_ready", "u_registers.dsp_busy",
           "u_ring.ring_commit", "u_ring.ring_request"]
-reason = "mux requests and the four steps of the ring handshake, each through a two-stage synchronizer"
+reason = "the steps of the ring handshake and the dsp side's busy flag, each through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"

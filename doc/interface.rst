@@ -95,16 +95,17 @@ of 24 ring_clk cycles, and changes only the frames addressed to it.
 
 A frame is addressed to the node when its address is 0xD, its command is read
 or write and its served bit is clear. The node then sets served, and sets
-accepted if it carried out the access. An accepted read returns its data in
-beats 2 and 3. Beats 2 and 3 of a write, and of a read that is not accepted,
-pass unchanged. A start beat inside a frame begins a new frame, and the
-earlier frame passes unchanged.
+accepted if it carried out the access and clears it otherwise. An accepted
+read returns its data in beats 2 and 3. Beats 2 and 3 of a write, and of a
+read that is not accepted, pass unchanged. A start beat inside a frame begins
+a new frame, and the earlier frame passes unchanged.
 
 Frame cycle c is the ring_clk cycle in which ring_in carries beat c of the
 frame, the header being cycle 0. The node marks the frame served once its four
-beats are in (cycle 4), and the frame leaves ring_out in cycles 24 to 27. Beats
-that enter during a ring reset, or within two ring_clk cycles of its release,
-are dropped.
+beats are in (cycle 4), and the frame leaves ring_out in cycles 24 to 27. A
+ring reset drops the beats inside the node and those that enter during the
+reset or within two ring_clk cycles of its release. ring_out carries idle
+beats of data 0 in their place.
 
 3.2 Access to the dsp_clk domain
 --------------------------------
@@ -113,8 +114,9 @@ Registers in the ring_clk domain (RATE_SELECT and MUX_STATUS) are always
 accepted. Every other access crosses to the dsp_clk domain by a four-phase
 handshake with a commit.
 
-1. At frame cycle 4 (the header is cycle 0) the node raises its request, with
-   the address, command and data held in ring_clk registers.
+1. At the ring_clk edge that ends frame cycle 4 (the header is cycle 0) the
+   node raises its request, with the address, command and data held in
+   ring_clk registers.
 2. The dsp side reads the register or bank word, or only prepares a write, and
    answers ready. A write has no effect yet.
 3. If ready reaches the node by frame cycle 20, the node accepts the frame,
@@ -126,17 +128,21 @@ handshake with a commit.
 
 A frame is not accepted when ready misses frame cycle 20, or when the previous
 handshake has not returned to idle by frame cycle 4. A write that is not
-accepted never takes effect, then or later. An accepted write takes effect once
-dsp_clk runs, unless a dsp reset comes first. A dsp reset clears the dsp side
+accepted never takes effect, then or later. The node raises commit by the
+ring_clk edge that ends frame cycle 20. An accepted register write then takes
+effect at the third or fourth running dsp_clk edge after commit rises, and a
+coefficient write once port 0 is free after that, unless a dsp reset comes
+first. A dsp reset clears the dsp side
 of the handshake, and the dsp side answers nothing until it has seen the
 request low, so no request of before the reset executes after it.
 
 At 60 MHz the dsp side has about 90 cycles between the request and the
 deadline. A handshake needs the previous one to be past its frame cycle 20 and
-idle on both sides, so frames to this node that follow each other closer than
-20 ring_clk cycles are not accepted. Only RATE_SELECT and MUX_STATUS are
-served in the ring_clk domain, and every other address, unmapped ones
-included, takes the handshake.
+idle on both sides, so a frame that comes less than 17 ring_clk cycles after
+the frame of the previous handshake is not accepted. Frames of RATE_SELECT and
+MUX_STATUS and frames refused at frame cycle 4 start no handshake and do not
+count. Only RATE_SELECT and MUX_STATUS are served in the ring_clk domain, and
+every other address, unmapped ones included, takes the handshake.
 
 4 Registers
 ===========
@@ -174,13 +180,15 @@ accepted, reads 0 and has no effect.
                                                          0x1000 + 256 k + a
    =======  ============  ======  ========  ===========  =================================
 
-window_log2 values below 7 act as 7 and values above 14 act as 14, and
-LMS_CONFIG reads back as written. NTF_ERROR keeps the last window's value
-across a restart, and only a dsp reset clears it. The window count counts the
-windows completed since the restart, modulo 256. A
-COEFFICIENT write reaches only words 0 to 191 (the plan sets). A write of a
-page word is accepted and has no effect, and a read of any word returns it.
-A COEFFICIENT access of a lane that does not exist is unmapped. A plan set
+A write of a read-only register (ID, STATUS, NTF_ERROR or MUX_STATUS) is
+accepted and has no effect. window_log2 values below 7 act as 7 and values
+above 14 act as 14, and LMS_CONFIG reads back as written. NTF_ERROR keeps the
+last window's value across a restart, and only a dsp reset clears it. STATUS
+bit 3 is set while CONTROL.run is clear and from a restart until its page copy
+ends. The window count counts the windows completed since the restart, modulo
+256. A COEFFICIENT write reaches only words 0 to 191 (the plan sets). A write
+of a page word is accepted and has no effect, and a read of any word returns
+it. A COEFFICIENT access of a lane that does not exist is unmapped. A plan set
 that is written reaches the pages at the next restart.
 
 5 Orderings and outcomes
@@ -207,6 +215,8 @@ as given below.
    dsp_clk stopped                                frame cycle 20, no effect
    ring access in the first cycle after a dsp     served normally with reset values
    reset
-   ring reset with a handshake in flight          request drops, no access on the dsp side
+   ring reset with a handshake in flight          request and commit drop and the frame is lost.
+                                                  A write whose commit was raised may still take
+                                                  effect, and no other access has an effect
    TUNE_CODE write at a window end                the write wins if both land at one edge
    =============================================  ================================================

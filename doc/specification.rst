@@ -166,7 +166,10 @@ The LMS engine works on the CIC output at the CIC rate.
   ``c[-1] = 0``. Its high-pass response removes the channel at DC and keeps the
   notch noise around it.
 - Window: ``W = 2^window_log2`` samples. Window j holds the samples
-  ``jW`` to ``jW + W - 1``, counted from the restart.
+  ``jW`` to ``jW + W - 1``, counted from the restart. A write of window_log2
+  takes effect without a restart. The window in progress then ends with the
+  first sample n, counted from the restart, for which ``n + 1`` is a multiple
+  of the new W, and its sums hold every sample since the previous window end.
 - Window sums (48 bits): ``A[j] = sum eI[n-1] eQ[n]`` and
   ``B[j] = sum eQ[n-1] eI[n]`` over the window. ``e[n-1]`` is the previous
   sample also across a window boundary, and ``e[-1] = 0`` only at the
@@ -233,8 +236,9 @@ plan set (0 to 3) and t the tap of the lane's segment.
    =============  ========================  =====================================
 
 A plan word holds the 12-bit I tap in [11:0] and the 12-bit Q tap in [23:12].
-Bits [31:24] are ignored. A page word has the same fields and holds the
-fraction bits of I in [27:24] and of Q in [31:28]. The page copy clears them.
+Its bits [31:24] are stored and read back but not used. A page word has the
+same fields and holds the fraction bits of I in [27:24] and of Q in [31:28],
+which the page copy clears.
 
 5 Control
 =========
@@ -272,20 +276,30 @@ modulator at edge ``t_w``. The pipeline below is fixed in both modes, and
 
 The datapath restarts after a dsp reset, when the mode that it sees changes,
 when plan_select changes, when CONTROL.reload is written with 1 and when
-CONTROL.run rises. A restart clears every datapath register, the sample and
-window counts, the NCO phase and the window sums. It keeps the tuning code.
-The restart copies the selected plan set into both pages, makes page 0 active,
-and holds bb_valid low until output m0. The copy runs tap by tap and writes
-page 1 one tap behind page 0, so that a copy cut short by a further restart
-leaves page 1 level with page 0 or one tap behind.
+CONTROL.run rises. A restart clears every datapath register but bb_i and bb_q,
+which keep the last output until a dsp reset clears them. It clears the sample
+and window counts, the NCO phase and the window sums, so the window count in
+STATUS (bits [15:8]) reads 0 while CONTROL.run is clear. It keeps the tuning
+code. The restart copies the selected plan set into both pages, makes page 0
+active, and holds bb_valid low until output m0. The copy runs tap by tap and
+writes page 1 one tap behind page 0, so that a copy cut short by a further
+restart leaves page 1 level with page 0 or one tap behind.
 
 After a dsp reset, let r be the first rising edge of dsp_clk at which dsp_rst_n
 is sampled high. Word 0 is the word launched at edge ``r + 2``. The mode
 register follows its synchronizer during the reset, so a reset in narrow
 restarts once, in narrow.
 
+For a CONTROL write that takes effect at edge X (interface 3.2), word 0 is the
+word launched at ``X + 1`` when run rises, and at ``X + 2`` after a reload or
+a change of plan_select, also when the same write sets run. After a mode
+change, word 0 is the word launched at the fourth rising edge of dsp_clk from
+the new clock.
+
 With CONTROL.run clear, the datapath is held in restart and the lane and LMS
-clock gates are closed except for coefficient accesses from the ring.
+clock gates are closed except for coefficient accesses from the ring. A change
+of plan_select or a reload written while run is clear takes effect at the run
+rise, when the page copy runs.
 
 5.3 Tuning loop
 ---------------
@@ -308,9 +322,14 @@ at mod_tune at ``E[j] + 4``. The steps are given in the next table.
 The bound is 7 cycles, which leaves 3 in reserve. The last sample of window j
 completes output ``me = (j+1) W / 2 - 1``, whose bb_valid is at
 ``E[j] + S + 6``, so a testbench can place E[j] from the outputs that it
-sees. A write of TUNE_CODE loads the code at once and reaches mod_tune one
-edge later. The LMS clock gate opens for those two edges also while
-CONTROL.run is clear.
+sees. A restart within the four edges after E[j] may or may not apply that
+window's step. The step reaches mod_tune at ``E[j] + 4`` or not at all, and a
+run rise leaves mod_tune unchanged.
+
+A write of TUNE_CODE loads the code at the edge after the write takes effect
+(interface 3.2), without waiting for a window, and reaches mod_tune one edge
+later. The LMS clock gate opens for those two edges also while CONTROL.run is
+clear.
 
 5.4 Page swap
 -------------
@@ -321,7 +340,9 @@ its update into the shadow page at ``t_w + 19 + t``. The last write lands
 during the sweep of ``mu + 1``, so the swap takes effect at the start of the
 sweep of ``mu + 2``. This offset of two outputs is shorter than a window
 (W/2 outputs, at least 64). With adapt_enable clear there are no writes and no
-swap.
+swap. A hold (CONTROL.run clear) cuts a pass in progress. Each shadow word that
+the pass was to write then reads its old or its updated value until the next
+restart copies the pages.
 
 5.5 Port-0 arbitration
 ----------------------
@@ -360,20 +381,29 @@ The rate select is a ring_clk register (RATE_SELECT), because ring_clk always
 runs while clk_a or clk_b may stop. ``rate_clock_mux`` gives
 ``(clk_a AND enable_a) OR (clk_b AND enable_b)``, built as two NAND gates and a
 combining NAND gate, which takes about half the delay of an AND-OR pair at the
-slow corner. Each enable flop is clocked
-on the falling edge of its own clock, so that it changes only in that clock's
-low phase, and takes its request through a two-stage synchronizer in its clock
-together with the other clock's enable, so that it rises only when the other
-enable is low. The controller runs on ring_clk. On a change of the select it
-drops the request of the outgoing clock. If the outgoing enable is still high
-after 16 ring_clk cycles (1.6 us), the clock is taken as stopped and its enable
-is cleared directly. The controller then raises the request of the incoming
-clock. No phase of dsp_clk is shorter than 6.67 ns, the shorter half period,
-and a stopped clock cannot hang the block. MUX_STATUS gives the state. The
-timeout counts from the ring_clk edge at which the outgoing request drops. A
-switch takes about 0.8 us, and about 2.0 us with the outgoing clock stopped.
-While a clock is deselected its enable flop and request synchronizer are held
-clear, so that a clock which restarts while deselected stays off.
+slow corner. Each enable flop is clocked on the falling edge of its own
+clock, so that it changes only in that clock's low phase. It takes its request
+through a two-stage synchronizer in its clock, together with the other clock's
+enable, so that it rises only when the other enable is low. A request that
+falls clears its synchronizer at once, so the enable of a deselected clock can
+only fall, and does so at that clock's next falling edge.
+
+The controller runs on ring_clk. On a change of the select it drops the
+request of the outgoing clock. If the outgoing enable is still high after 16
+ring_clk cycles (1.6 us), the clock is taken as stopped and its enable flop is
+cleared directly. A clock that has a rising edge in the last three cycles of
+that wait has started again, and its enable flop is not cleared but falls at
+the clock's next falling edge. The controller then raises the request of the
+incoming clock. The timeout counts from the ring_clk edge at which the
+outgoing request drops. A switch takes about 0.8 us, and about 2.0 us with the
+outgoing clock stopped. MUX_STATUS gives the state.
+
+A deselected clock stays off: its request synchronizer is clear, and its
+enable flop is held clear or samples a low input. An outgoing clock that stops
+before its enable falls and starts again before the timeout passes at most one
+high phase of its own before the enable falls. No phase of dsp_clk is shorter
+than 6.67 ns, the shorter half period, and a stopped clock cannot hang the
+block.
 
 The datapath sees the mode through a dsp_clk synchronizer on enable_b, not on
 the select. It therefore restarts only after the incoming clock runs, and
@@ -644,7 +674,10 @@ inside the modulator's setup and hold window. The lane and LMS clock gates are
 open during the reset. dsp_clk must run during a dsp reset.
 
 A ring reset alone keeps every dsp_clk-domain register. It returns the rate
-select to wide, which the rate mux carries out like any switch, so a ring reset
+select to wide and raises the clk_a request at once, so a running, selected
+clk_a runs on. The clk_b request falls with the reset and clears its
+synchronizer, so enable_b can then only fall, in clk_b's low phase, and enable_a
+rises only once enable_b is low, as in any switch. A ring reset therefore
 never cuts a clock phase. dsp_rst_n reaches neither mux.
 
 In scan mode (scan_mode = 1) each reset port drives its domain directly.

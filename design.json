@@ -60,7 +60,10 @@
       "+test=ring +seed=4",
       "+test=stopped",
       "+test=scan",
-      "+test=config +seed=5"
+      "+test=config +seed=5",
+      "+test=hold_tune +seed=6",
+      "+test=mux_race +seed=7",
+      "+test=stale_access +seed=8"
     ]
   },
   "spec": "doc/specification.rst",

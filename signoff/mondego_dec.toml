@@ -64,20 +64,18 @@ scheme = "reset"
 from   = ["dsp_rst_n", "ring_rst_n"]
 reason = "both resets enter through two-stage synchronizers in their own clock (specification 7)"
 
+# The timeout's clear and the arming of the activity flops feed no
+# synchronizer chain by design, so sign-off takes them on the reason alone.
+# The bench's switch, stopped and mux_race runs test them.
 [[crossing]]
-scheme = "reset"
-from   = ["u_rate_mux.clear_a_n", "u_rate_mux.clear_b_n"]
-reason = "the controller clears a deselected side's enable flop directly, and releases it only while that side's request is low (specification 6.2)"
+scheme = "other"
+from   = ["u_rate_mux.clear_a_n", "u_rate_mux.clear_b_n", "u_rate_mux.probe_a_n", "u_rate_mux.probe_b_n"]
+reason = "the controller clears a stopped outgoing enable flop after 16 ring_clk cycles, unless the activity flop that it armed three cycles before saw a rising edge of that clock; the enable flop then falls at its own falling edge, and a deselected side stays cleared (specification 6.2)"
 
 [[crossing]]
 scheme = "reset"
 from   = ["u_rate_mux.request_a", "u_rate_mux.request_b"]
 reason = "each request clears its side's two-stage request synchronizer when it falls, and rises through it (specification 6.2)"
-
-[[crossing]]
-scheme = "reset"
-from   = ["u_rate_mux.probe_a_n", "u_rate_mux.probe_b_n"]
-reason = "the controller arms an outgoing side's activity flop before the timeout; the flop's only input is tied high (specification 6.2)"
 
 [[crossing]]
 scheme = "synchroniser"

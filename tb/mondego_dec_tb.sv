@@ -617,6 +617,107 @@ module mondego_dec_tb;
   end
 
   // ---------------------------------------------------------------------------
+  // dsp_clk pulses around a clock switch
+  // ---------------------------------------------------------------------------
+
+  // The tests that race the rate mux log every pulse and hold each phase to the
+  // shorter half period as driven (6.666 ns of clk_a high), which is stricter
+  // than the 6.0 ns bound above.
+  bit      pulse_watch  = 1'b0;
+  bit      pulse_failed = 1'b0;
+  string   pulse_rule   = "specification 6.2";
+  realtime watch_rise   = -1.0;
+  realtime watch_fall   = -1.0;
+  byte     pulse_source [$];
+  realtime pulse_rise   [$];
+  realtime pulse_fall   [$];
+
+  function automatic real shortest_half();
+    real shortest;
+    shortest = high_phase(period_a);
+    if (period_a - high_phase(period_a) < shortest)
+      shortest = period_a - high_phase(period_a);
+    if (high_phase(period_b) < shortest)
+      shortest = high_phase(period_b);
+    if (period_b - high_phase(period_b) < shortest)
+      shortest = period_b - high_phase(period_b);
+    return shortest;
+  endfunction
+
+  function automatic string source_name(byte source);
+    case (source)
+      SOURCE_NONE: return "no clock";
+      SOURCE_A:    return "clk_a";
+      SOURCE_B:    return "clk_b";
+      SOURCE_SCAN: return "scan_clk";
+      default:     return $sformatf("clocks %0d together", source);
+    endcase
+  endfunction
+
+  // One report for each watch, so that a sweep shows every try that fails
+  function void pulse_fail(string message);
+    if (!pulse_failed)
+      fail($sformatf("%s: %s", pulse_rule, message));
+    pulse_failed = 1'b1;
+  endfunction
+
+  function void watch_pulses(string rule);
+    pulse_source.delete();
+    pulse_rise.delete();
+    pulse_fall.delete();
+    pulse_rule   = rule;
+    pulse_failed = 1'b0;
+    watch_rise   = -1.0;
+    watch_fall   = -1.0;
+    pulse_watch  = 1'b1;
+  endfunction
+
+  always @(posedge bb_clk) begin
+    realtime now;
+    byte     source;
+    if (pulse_watch) begin
+      now    = $realtime;
+      source = source_of_rise(now);
+      if (source == SOURCE_NONE || (source & SOURCE_SCAN) != 0)
+        pulse_fail($sformatf("dsp_clk rose with %s", source_name(source)));
+      if (watch_fall >= 0.0 && now - watch_fall < shortest_half() - 0.0005)
+        pulse_fail($sformatf("dsp_clk low for %0.3f ns before a %s pulse, under the %0.3f ns half period",
+                             now - watch_fall, source_name(source), shortest_half()));
+      watch_rise = now;
+      pulse_source.push_back(source);
+      pulse_rise.push_back(now);
+      pulse_fall.push_back(-1.0);
+    end
+  end
+
+  // clk_a and clk_b can rise together, and the falling edge then tells which
+  // of them passed. A pulse of a clock that stopped high may end without an
+  // edge of it, at its enable's timeout.
+  always @(negedge bb_clk) begin
+    realtime now;
+    byte     source;
+    bit      own_edge;
+    if (pulse_watch && watch_rise >= 0.0 && pulse_source.size() > 0) begin
+      now    = $realtime;
+      source = pulse_source[pulse_source.size() - 1];
+      if (source == (SOURCE_A | SOURCE_B) && (now == fall_a) != (now == fall_b)) begin
+        source = now == fall_a ? SOURCE_A : SOURCE_B;
+        pulse_source[pulse_source.size() - 1] = source;
+      end
+      own_edge = ((source & SOURCE_A) != 0 && now == fall_a) || ((source & SOURCE_B) != 0 && now == fall_b);
+      if (now - watch_rise < shortest_half() - 0.0005)
+        pulse_fail($sformatf("%s pulse of dsp_clk high for %0.3f ns, ended %s, under the %0.3f ns half period",
+                             source_name(source), now - watch_rise,
+                             own_edge ? "by its own falling edge" : "with no edge of its clock", shortest_half()));
+      else if (!own_edge && (now == fall_a || now == fall_b))
+        pulse_fail($sformatf("%s pulse of dsp_clk high for %0.3f ns ended with a falling edge of %s, so both clocks passed",
+                             source_name(source), now - watch_rise, now == fall_a ? "clk_a" : "clk_b"));
+      pulse_fall[pulse_fall.size() - 1] = now;
+      watch_fall = now;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Modulator words
   // ---------------------------------------------------------------------------
 

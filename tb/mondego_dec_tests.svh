@@ -44,6 +44,15 @@
       ring_align();
   endtask
 
+  realtime ring_edge_time = 0.0;
+
+  always @(posedge ring_clk)
+    ring_edge_time = $realtime;
+
+  function automatic realtime cycle_time(longint c);
+    return ring_edge_time + real'(c - ring_cycle) * PERIOD_RING;
+  endfunction
+
   task automatic check_reset_values_job();
     bit [31:0] status;
     reg_expect(ERROR_ADDRESS, 32'h0);
@@ -1294,12 +1303,497 @@
   endtask
 
   // ---------------------------------------------------------------------------
+  // hold_tune: CONTROL.run cleared just after a window end
+  // ---------------------------------------------------------------------------
+
+  longint write_latency [2] = '{-1, -1};
+
+  // Edge count that dsp_clk reaches by time t, running on clk_a without a stop
+  function automatic longint edges_by(realtime t);
+    return edge_count + longint'($floor((t - bb_rise) / period_a));
+  endfunction
+
+  // First header cycle from earliest whose write is carried out at edge target, or -1
+  function automatic longint header_for_edge(longint target, longint earliest);
+    longint  reached;
+    longint  first;
+    realtime target_time;
+    target_time = bb_rise + real'(target - write_latency[0] - edge_count) * period_a;
+    first       = ring_cycle + longint'($floor((target_time - ring_edge_time) / PERIOD_RING)) - 2;
+    for (longint h = first > earliest ? first : earliest; h < first + 6; h++) begin
+      reached = edges_by(cycle_time(h) + 1.0) + write_latency[h % 2];
+      if (reached == target)
+        return h;
+    end
+    return -1;
+  endfunction
+
+  // A TUNE_CODE write with its header in cycle h. mod_tune takes the code one edge
+  // after the write, so its change gives the edge of the write, and the latency
+  // is counted from the last edge before the header's ring_clk edge.
+  task automatic timed_tune_write(input longint h, input bit [31:0] value, output longint latency);
+    int        id;
+    bit        accepted;
+    bit [31:0] data;
+    longint    header_edge;
+    longint    change;
+    wait_cycle(h);
+    header_edge         = edge_count;
+    tune_override       = 1'b1;
+    tune_override_value = value;
+    node_send_now(1'b1, TUNE_ADDRESS, value, id);
+    node_result(id, "TUNE_CODE write that times the handshake", accepted, data);
+    wait_dsp_edges(4, "dsp_clk stopped after a TUNE_CODE write");
+    tune_override = 1'b0;
+    change = -1;
+    for (longint x = header_edge + 1; x <= edge_count && change < 0; x++)
+      if (log_tune[x % LOG] == value && log_tune[(x - 1) % LOG] != value)
+        change = x;
+    latency = -1;
+    if (!accepted || change < 0)
+      fail($sformatf("interface 3.2: TUNE_CODE write of %h with both clocks running was not carried out (accepted %0d)",
+                     value, accepted));
+    else begin
+      latency       = change - 1 - header_edge;
+      tune_expected = value;
+      if (model_active)
+        model.code = value;
+    end
+  endtask
+
+  task automatic hold_after_window_end(input int offset);
+    int        id;
+    bit        accepted;
+    bit [31:0] data;
+    bit [31:0] status;
+    longint    j;
+    longint    window_end;
+    longint    target;
+    longint    h;
+    longint    latency;
+    longint    earliest;
+    longint    last_edge;
+    bit [31:0] old_code;
+    bit [31:0] new_code;
+    bit        new_known;
+    int        changes;
+    string     seen;
+
+    wait_outputs(2, 3000);
+
+    // Frames start on ring_clk edges, 7.5 dsp_clk periods apart, so only some
+    // windows can take a write at a given edge after their end. The TUNE_CODE
+    // write 40 cycles ahead checks the latency at the phase of the hold.
+    h = -1;
+    j = model.windows_done;
+    while (h < 0) begin
+      earliest = ring_cycle + 2 > last_node_cycle + node_gap ? ring_cycle + 2 : last_node_cycle + node_gap;
+      window_end = model.window_end_edge(j);
+      target     = window_end + offset;
+      h = header_for_edge(target, earliest + 40);
+      if (h >= 0) begin
+        timed_tune_write(h - 40, {2'b01, 30'(next_random(random_test))}, latency);
+        if (latency != write_latency[h % 2]) begin
+          note($sformatf("write latency of parity %0d moved from %0d to %0d edges", h % 2, write_latency[h % 2], latency));
+          write_latency[h % 2] = latency;
+          h = -1;
+        end
+      end
+      else if (j < model.windows_done + 16)
+        j++;
+      else begin
+        fail($sformatf("bench error: no header cycle gives a write at E+%0d within 16 windows (latencies %0d and %0d)",
+                       offset, write_latency[0], write_latency[1]));
+        return;
+      end
+    end
+
+    // hold
+    wait_cycle(h);
+    expect_hold();
+    node_send_now(1'b1, CONTROL_ADDRESS, 32'h0000_0006, id);
+    wait_edge(window_end + 2);
+    old_code  = log_tune[window_end % LOG];
+    new_known = model.windows_done > j;
+    new_code  = model.code;
+    node_result(id, "CONTROL write that clears run after a window end", accepted, data);
+    if (!accepted) begin
+      fail("interface 3.2: CONTROL write of 0x6 with both clocks running was not accepted");
+      return;
+    end
+    mirror_write(CONTROL_ADDRESS, 32'h0000_0006);
+
+    // window count while held
+    wait_dsp_edges(400, "dsp_clk stopped while the datapath is held");
+    reg_read(STATUS_ADDRESS, status);
+    if (status[15:8] != 8'h00)
+      fail($sformatf("specification 5.2: STATUS reads %h with CONTROL.run clear, window count %0d instead of 0 (a restart clears the window count)",
+                     status, status[15:8]));
+
+    // run rise and first output
+    write_control(32'h0000_0007);
+    wait_outputs(1, 3000);
+    last_edge = edge_count - 1;
+    changes   = 0;
+    seen      = "";
+    for (longint x = window_end + 1; x <= last_edge; x++)
+      if (log_tune[x % LOG] != log_tune[(x - 1) % LOG]) begin
+        changes++;
+        seen = {seen, $sformatf(" E+%0d (%h to %h)", x - window_end, log_tune[(x - 1) % LOG], log_tune[x % LOG])};
+      end
+    note($sformatf("CONTROL write timed for E+%0d, window end E at edge %0d: mod_tune %h, window's code %h, changes:%s",
+                   offset, window_end, old_code, new_code, changes == 0 ? " none" : seen));
+    if (changes > 1 || (changes == 1 && (log_tune[(window_end + 4) % LOG] == old_code
+                                         || (new_known && log_tune[(window_end + 4) % LOG] != new_code))))
+      fail($sformatf("specification 5.2 and 5.3: with a CONTROL write clearing run timed for E+%0d of the window end E at edge %0d, mod_tune changed at%s up to the first output after the run rise (edge %0d), expected the window's step to %h at E+4 or no change",
+                     offset, window_end, seen, last_edge, new_code));
+  endtask
+
+  task automatic test_hold_tune();
+    longint latency;
+    watchdog_us = 2500.0;
+    init_block();
+
+    step("tuning loop with short windows");
+    write_control(32'h0000_0006);
+    reg_write(LMS_ADDRESS, 32'h001C_0807);
+    write_control(32'h0000_0007);
+    wait_outputs(2);
+
+    step("handshake latency for each ring_clk cycle parity");
+    for (int parity = 0; parity < 2; parity++) begin
+      longint h;
+      wait_mid_window();
+      h = ring_cycle + 2 > last_node_cycle + node_gap ? ring_cycle + 2 : last_node_cycle + node_gap;
+      if (h % 2 != parity)
+        h++;
+      timed_tune_write(h, {2'b01, 30'(next_random(random_test))}, latency);
+      write_latency[parity] = latency;
+    end
+    note($sformatf("write carried out %0d or %0d edges after the header's ring_clk edge", write_latency[0], write_latency[1]));
+
+    // The documents do not give the edge at which a CONTROL write acts, so the
+    // holds are timed by the TUNE_CODE write for E+1 to E+4.
+    step("CONTROL.run cleared just after a window end");
+    for (int offset = 1; offset <= 4; offset++)
+      hold_after_window_end(offset);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // mux_race: ring resets and clock restarts against the rate mux
+  // ---------------------------------------------------------------------------
+
+  localparam byte NO_SOURCE = 8'hFF;
+
+  byte run_source [$];
+  int  run_length [$];
+
+  // Sends a RATE_SELECT write with its header in cycle h and returns the time
+  // of the ring_clk edge that takes its beat 3
+  task automatic send_select(input longint h, input bit narrow_mode, output realtime select_edge);
+    int id;
+    wait_cycle(h);
+    node_send_now(1'b1, RATE_ADDRESS, {31'h0, narrow_mode}, id);
+    select_edge = ring_edge_time + 4 * PERIOD_RING;
+    mirror_rate = narrow_mode;
+  endtask
+
+  // Even header cycle after the node gap, so that clk_a keeps its phase to the ring
+  function automatic longint even_header();
+    longint h;
+    h = ring_cycle + 2 > last_node_cycle + node_gap ? ring_cycle + 2 : last_node_cycle + node_gap;
+    return h + h % 2;
+  endfunction
+
+  // Groups the pulses since a time into runs of one clock
+  function automatic string collect_runs(realtime since);
+    string text;
+    run_source.delete();
+    run_length.delete();
+    foreach (pulse_source[i])
+      if (pulse_rise[i] >= since) begin
+        if (run_source.size() > 0 && run_source[run_source.size() - 1] == pulse_source[i])
+          run_length[run_length.size() - 1]++;
+        else begin
+          run_source.push_back(pulse_source[i]);
+          run_length.push_back(1);
+        end
+      end
+    text = "";
+    foreach (run_source[i])
+      text = {text, i > 0 ? ", " : "", $sformatf("%s x%0d", source_name(run_source[i]), run_length[i])};
+    return text == "" ? "no pulse" : text;
+  endfunction
+
+  function automatic bit runs_in_order(byte first, byte second, byte third);
+    byte order [3];
+    int  place;
+    order = '{first, second, third};
+    place = 0;
+    foreach (run_source[i]) begin
+      while (place < 3 && order[place] != run_source[i])
+        place++;
+      if (place == 3)
+        return 1'b0;
+      place++;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic realtime first_pulse(byte source, realtime since);
+    foreach (pulse_source[i])
+      if (pulse_rise[i] >= since && pulse_source[i] == source)
+        return pulse_rise[i];
+    return -1.0;
+  endfunction
+
+  // A plain switch to narrow, which gives the time of clk_b's first pulse after the select
+  task automatic time_switch_to_narrow(output real first_b);
+    realtime select_edge;
+    string   runs;
+    send_select(even_header(), 1'b1, select_edge);
+    watch_pulses("specification 6.2");
+    wait_switch(4'b0010);
+    pulse_watch = 1'b0;
+    runs = collect_runs(select_edge);
+    if (!runs_in_order(SOURCE_A, SOURCE_B, NO_SOURCE))
+      fail($sformatf("specification 6.2: a switch to narrow gave dsp_clk pulses %s", runs));
+    first_b = first_pulse(SOURCE_B, select_edge) - select_edge;
+    if (first_b < 0.0) begin
+      fail("specification 6.2: no clk_b pulse reached dsp_clk after a switch to narrow");
+      first_b = 640.0;
+    end
+    send_select(even_header(), 1'b0, select_edge);
+    wait_switch(4'b0001);
+  endtask
+
+  task automatic ring_reset_in_switch(input real lead, input real first_b);
+    realtime select_edge;
+    realtime since_edge;
+    string   runs;
+    send_select(even_header(), 1'b1, select_edge);
+    watch_pulses("specification 7 and 6.2");
+    #(select_edge + first_b - lead - $realtime);
+    since_edge = $realtime - ring_edge_time;
+    ring_reset_assert();
+    ring_reset_release(since_edge <= 30.0 ? 3 : 4);
+    wait_ring(12);
+    wait_switch(4'b0001, 16);
+    pulse_watch = 1'b0;
+    runs = collect_runs(select_edge);
+    note($sformatf("ring reset %0.3f ring cycles after the select, %0.1f ns ahead of clk_b's first pulse at %0.3f ns: %s",
+                   (first_b - lead) / PERIOD_RING, lead, first_b, runs));
+    if (!runs_in_order(SOURCE_A, SOURCE_B, SOURCE_A))
+      fail($sformatf("specification 7 and 6.2: a ring reset %0.3f ring cycles after the select of clk_b gave dsp_clk pulses %s, expected clk_b alone until its enable falls, then a gap, then clk_a",
+                     (first_b - lead) / PERIOD_RING, runs));
+  endtask
+
+  // clk_b's enable rises in the clk_b low phase before its first pulse, which
+  // a plain switch just before each try places. clk_b drifts against ring_clk
+  // (about 1.5 ns in 75 us), and the pulse moves by a clk_b period when one of
+  // its edges crosses the ring_clk edge that raises its request.
+  task automatic mux_race_part_1();
+    real first_b;
+    step("ring resets swept over clk_b's enable rising");
+    for (int trial = 0; trial < 8; trial++) begin
+      time_switch_to_narrow(first_b);
+      ring_reset_in_switch(10.0 + 3.0 * trial, first_b);
+    end
+  endtask
+
+  task automatic restart_before_timeout(input bit to_narrow, input real restart_cycles, input bit stop_high,
+                                        input real start_delay);
+    realtime select_edge;
+    string   runs;
+    string   outgoing;
+    send_select(even_header(), to_narrow, select_edge);
+    watch_pulses("specification 6.2");
+    #(select_edge + start_delay - $realtime);
+    if (to_narrow)
+      run_b = 1'b1;
+    else
+      run_a = 1'b1;
+    #(select_edge + PERIOD_RING + 1.0 - $realtime);
+    if (to_narrow) begin
+      stop_high_a = stop_high;
+      run_a       = 1'b0;
+    end
+    else begin
+      stop_high_b = stop_high;
+      run_b       = 1'b0;
+    end
+    #(select_edge + restart_cycles * PERIOD_RING - $realtime);
+    if (to_narrow)
+      run_a = 1'b1;
+    else
+      run_b = 1'b1;
+    wait_ring(8);
+    wait_switch(to_narrow ? 4'b1010 : 4'b1001, 20);
+    pulse_watch = 1'b0;
+    stop_high_a = 1'b0;
+    stop_high_b = 1'b0;
+    runs     = collect_runs(select_edge);
+    outgoing = to_narrow ? "clk_a" : "clk_b";
+    note($sformatf("%s stopped %s and restarted %0.3f ring cycles after the select: %s", outgoing,
+                   stop_high ? "high" : "low", restart_cycles, runs));
+    if (to_narrow ? !runs_in_order(SOURCE_A, SOURCE_B, NO_SOURCE) : !runs_in_order(SOURCE_B, SOURCE_A, NO_SOURCE))
+      fail($sformatf("specification 6.2: %s, deselected and restarted %0.3f ring cycles after the select, gave dsp_clk pulses %s",
+                     outgoing, restart_cycles, runs));
+  endtask
+
+  // Restarts 8 ns apart for each stop level put one of every four into the
+  // high phase of either clock at the timeout.
+  task automatic mux_race_part_2();
+    step("deselected clock restarted just before its timeout, both directions");
+    run_b = 1'b0;
+    wait_ring(2);
+    for (int trial = 0; trial < 8; trial++) begin
+      real restart_cycles;
+      restart_cycles = 17.70 + 0.04 * trial;
+      restart_before_timeout(1'b1, restart_cycles, 1'(trial % 2), 0.5 + 0.6 * trial);
+      run_a = 1'b0;
+      wait_ring(2);
+      restart_before_timeout(1'b0, restart_cycles, 1'(trial % 2), 0.5 + 0.6 * trial);
+      run_b = 1'b0;
+      wait_ring(2);
+    end
+    run_b = 1'b1;
+  endtask
+
+  task automatic test_mux_race();
+    watchdog_us = 1500.0;
+    init_block();
+    wait_outputs(2);
+    check_state = CHECK_OFF;
+    run_part(31);
+    run_part(32);
+    datapath_narrow = 1'b0;
+    dsp_period      = period_a;
+    reset_from_unknown();
+    wait_outputs(4);
+  endtask
+
+  initial begin
+    while (part_running != 31)
+      @(part_running);
+    mux_race_part_1();
+    part_done = 1'b1;
+  end
+
+  initial begin
+    while (part_running != 32)
+      @(part_running);
+    mux_race_part_2();
+    part_done = 1'b1;
+  end
+
+  // ---------------------------------------------------------------------------
+  // stale_access: a frame after one whose ready missed its deadline
+  // ---------------------------------------------------------------------------
+
+  localparam bit [31:0] STALE_WORD = 32'h00AB_CDEF;
+  localparam bit [31:0] STALE_NCO  = 32'h0012_3456;
+
+  task automatic stale_access(input int gap, input bit write);
+    longint    a;
+    int        id;
+    int        a_id;
+    int        b_id;
+    bit        a_accepted;
+    bit        b_accepted;
+    bit        accepted;
+    bit [31:0] a_data;
+    bit [31:0] b_data;
+    bit [31:0] data;
+    bit [31:0] old_nco;
+    bit [31:0] expected_nco;
+    string     what;
+
+    // The select of clk_b restarts the datapath, whose page copy holds port 0,
+    // so frame A waits for the port. clk_b then stops just after the select
+    // of clk_a acts, which keeps dsp_clk stopped past frame A's deadline until
+    // the timeout clears clk_b's enable.
+    old_nco = mirror_nco;
+    a = even_header() + 8;
+    wait_cycle(a - 8);
+    node_send_now(1'b1, RATE_ADDRESS, 32'h1, id);
+    wait_cycle(a);
+    node_send_now(1'b0, coef_address(0, 5), 32'h0, a_id);
+    wait_cycle(a + 4);
+    node_send_now(1'b1, RATE_ADDRESS, 32'h0, id);
+    mirror_rate = 1'b0;
+    wait_cycle(a + 8);
+    #(2.0);
+    run_b = 1'b0;
+
+    // frame B
+    what = write ? $sformatf("write of %h to NCO_FREQ %0d cycles after frame A", STALE_NCO, gap)
+                 : $sformatf("read of ID %0d cycles after frame A", gap);
+    wait_cycle(a + gap);
+    node_send_now(write, write ? NCO_ADDRESS : ID_ADDRESS, write ? STALE_NCO : 32'h0, b_id);
+    node_result(a_id, "coefficient read during a switch back to clk_a", a_accepted, a_data);
+    node_result(b_id, what, b_accepted, b_data);
+    note($sformatf("frame A accepted %0d (data %h), frame B (%s) accepted %0d (data %h)", a_accepted, a_data, what,
+                   b_accepted, b_data));
+    if (a_accepted && a_data != STALE_WORD)
+      fail($sformatf("interface 3.2: the coefficient read of lane 0 word 5 was accepted with %h, expected %h", a_data, STALE_WORD));
+    if (!write && b_accepted && b_data != ID_VALUE)
+      fail($sformatf("interface 3.2 and 5: frame B, a %s, was accepted with %h, expected ID %h or a refusal",
+                     what, b_data, ID_VALUE));
+
+    // later accesses, once dsp_clk runs on clk_a
+    do
+      node_access(1'b0, MUX_ADDRESS, 32'h0, accepted, data);
+    while (data[2:0] != 3'b001 && ring_cycle < a + 400);
+    dsp_period = period_a;
+    if (data[2:0] != 3'b001)
+      fail($sformatf("specification 6.2: MUX_STATUS reads %h 400 cycles after frame A, expected the switch to clk_a done", data));
+    else if (data[3] != 1'b1)
+      note($sformatf("MUX_STATUS reads %h: the switch back did not time out", data));
+    node_access(1'b0, ID_ADDRESS, 32'h0, accepted, data);
+    if (!accepted || data != ID_VALUE)
+      fail($sformatf("interface 3.2: a read of ID after frame B (a %s) was accepted %0d with %h: the handshake did not return to idle",
+                     what, accepted, data));
+    expected_nco = write && b_accepted ? STALE_NCO : old_nco;
+    for (int n = 0; n < 2; n++) begin
+      node_access(1'b0, NCO_ADDRESS, 32'h0, accepted, data);
+      if (!accepted)
+        fail($sformatf("interface 3.2: a read of NCO_FREQ after frame B (a %s) was not accepted: the handshake did not return to idle", what));
+      else if (data != expected_nco)
+        fail($sformatf("interface 3.2 and 5: after frame B (a %s, accepted %0d) NCO_FREQ reads %h, expected %h", what,
+                       b_accepted, data, expected_nco));
+      wait_ring(40);
+    end
+    mirror_nco = expected_nco;
+    node_access(1'b0, coef_address(0, 5), 32'h0, accepted, data);
+    if (!accepted || data != STALE_WORD)
+      fail($sformatf("interface 3.2: a read of lane 0 word 5 after frame B (a %s) was accepted %0d with %h, expected %h",
+                     what, accepted, data, STALE_WORD));
+    run_b = 1'b1;
+  endtask
+
+  task automatic test_stale_access();
+    watchdog_us = 1000.0;
+    init_block();
+    coef_write(0, 5, STALE_WORD);
+    wait_outputs(2);
+    for (int gap = 20; gap <= 23; gap++) begin
+      check_state = CHECK_OFF;
+      stale_access(gap, 1'(gap % 2));
+      datapath_narrow = 1'b0;
+      reset_from_unknown();
+      wait_outputs(2);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Dispatch
   // ---------------------------------------------------------------------------
 
   function automatic bit known_test(string name);
     return name == "wide" || name == "narrow" || name == "switch" || name == "resets" || name == "ring"
-        || name == "stopped" || name == "scan" || name == "config";
+        || name == "stopped" || name == "scan" || name == "config" || name == "hold_tune" || name == "mux_race"
+        || name == "stale_access";
   endfunction
 
   // Each test runs in a process of its own, which keeps the compiled processes small
@@ -1371,6 +1865,33 @@
       @(settled);
     if (test_name == "config") begin
       test_config();
+      finish_run();
+    end
+  end
+
+  initial begin
+    while (!settled)
+      @(settled);
+    if (test_name == "hold_tune") begin
+      test_hold_tune();
+      finish_run();
+    end
+  end
+
+  initial begin
+    while (!settled)
+      @(settled);
+    if (test_name == "mux_race") begin
+      test_mux_race();
+      finish_run();
+    end
+  end
+
+  initial begin
+    while (!settled)
+      @(settled);
+    if (test_name == "stale_access") begin
+      test_stale_access();
       finish_run();
     end
   end

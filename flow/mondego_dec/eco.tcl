@@ -1,5 +1,5 @@
 # ==============================================================================
-# eco.tcl : hold, slew and capacitance repair on the routed database
+# eco.tcl : setup, hold, slew and capacitance repair on the routed database
 # ==============================================================================
 
 # The round starts from the final database with the extracted parasitics of
@@ -144,6 +144,13 @@ global_connect
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__clkbuf_* */sky130_fd_sc_hd__clkdlybuf* */sky130_fd_sc_hd__sdlclkp*}]
 repair_design -slew_margin 10 -cap_margin 10
 report_check_types -max_slew -max_capacitance -violators
+
+# Setup is repaired here on the extracted parasitics, since the routing stage
+# repairs only hold. Release 1.2's global route left four lane 2 step
+# registers at -1.58 ns, at the end of a chain of wire buffers from
+# update_error.
+repair_timing -setup -setup_margin 0.2
+report_worst_slack -max -digits 3
 
 # Nets still over a limit after repair_design, with those over before it,
 # are routed again (run 11: a lane net of 210 um between its pins routed

@@ -313,7 +313,7 @@ a limit) and tt (22) and passed at ff, as it should.
 | Folder | Contents |
 |---|---|
 | `rtl/` | the Verilog, one module per file, top `mondego_dec` |
-| `tb/` | the self-checking testbench (nine runs) |
+| `tb/` | the self-checking testbench (twelve runs) |
 | `model/` | the bit-accurate reference model and the vector generator |
 | `tests/` | vectors written by the model, the reset and scan shift benches, the clock gate probes |
 | `constraints/` | SDC by mode (wide, narrow, shift) and for the flow, and in `models/` for the Liberty models |
@@ -333,7 +333,7 @@ a limit) and tt (22) and passed at ff, as it should.
 | `make cts` | the dsp_clk tree (`flow/mondego_dec/clock.tcl`) and repair |
 | `make route` | global routing, antenna repair, detailed routing |
 | `make final` | fill, final report and extraction, GDS |
-| `make eco` | hold, slew and capacitance repair on the routed database with each corner's parasitics, routed again, as the flow variant `eco` that is signed off; fails if any pin is still over a slew, capacitance or fanout limit on its result extracted at ss, tt and ff (`eco-check-bad`) |
+| `make eco` | setup, hold, slew and capacitance repair on the routed database with each corner's parasitics, routed again, as the flow variant `eco` that is signed off; fails if any pin is still over a slew, capacitance or fanout limit on its result extracted at ss, tt and ff (`eco-check-bad`) |
 | `make signoff` | everything above, `signoff run` and the project's own checks |
 | `make sdf` | SDF of the signed-off database at ss and ff |
 | `make switch-sdf` | rate switch on the final netlist with SDF (`switch-sdf-bad`) |
@@ -404,7 +404,7 @@ does not measure, and each has a bad variant that was seen to fail.
   gives them the stock abstract, which obstructs the notch, and a model
   written from the wide mode SDC.
 - Clock gate check (`scripts/check_gates.sh`, Verilator, RTL with the kit's
-  cell and SRAM models): the nine bench runs with a probe bound into every
+  cell and SRAM models): the twelve bench runs with a probe bound into every
   gate cell, so that the bench asserts each gate's enable against
   specification 6.4. The sign-off bench may not reach inside the design and
   binds no probes, so only this check applies the rule. The bad variants hold

@@ -148,8 +148,11 @@ report_check_types -max_slew -max_capacitance -violators
 # Setup is repaired here on the extracted parasitics, since the routing stage
 # repairs only hold. Release 1.2's global route left four lane 2 step
 # registers at -1.58 ns, at the end of a chain of wire buffers from
-# update_error.
-repair_timing -setup -setup_margin 0.2
+# update_error. Buffer removal is skipped because it crashed in the second
+# round (Resizer::estimateSlewsAfterBufferRemoval). The margin covers the new
+# nets of cloned gates, which have no parasitics until they are routed: the
+# first round read +0.221 ns and its routed result -0.206 ns.
+repair_timing -setup -setup_margin 0.3 -skip_buffer_removal
 report_worst_slack -max -digits 3
 
 # Nets still over a limit after repair_design, with those over before it,

@@ -142,18 +142,20 @@ foreach bterm [$block getBTerms] {
 }
 global_connect
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__clkbuf_* */sky130_fd_sc_hd__clkdlybuf* */sky130_fd_sc_hd__sdlclkp*}]
-repair_design -slew_margin 10 -cap_margin 10
-report_check_types -max_slew -max_capacitance -violators
 
 # Setup is repaired here on the extracted parasitics, since the routing stage
 # repairs only hold. Release 1.2's global route left four lane 2 step
 # registers at -1.58 ns, at the end of a chain of wire buffers from
-# update_error. Buffer removal is skipped because it crashed in the second
-# round (Resizer::estimateSlewsAfterBufferRemoval). The margin covers the new
-# nets of cloned gates, which have no parasitics until they are routed: the
-# first round read +0.221 ns and its routed result -0.206 ns.
+# update_error. Buffer removal is skipped because it crashed
+# (Resizer::estimateSlewsAfterBufferRemoval). The margin covers the new nets
+# of cloned gates, which have no parasitics until they are routed: a first
+# round read +0.321 ns and its routed result -0.123 ns. repair_design comes
+# after it, because a clone adds a load to its input's driver (an SRAM
+# output reached a fanout of 6 against its limit of 4).
 repair_timing -setup -setup_margin 0.3 -skip_buffer_removal
 report_worst_slack -max -digits 3
+repair_design -slew_margin 10 -cap_margin 10
+report_check_types -max_slew -max_capacitance -violators
 
 # Nets still over a limit after repair_design, with those over before it,
 # are routed again (run 11: a lane net of 210 um between its pins routed

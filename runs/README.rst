@@ -85,4 +85,8 @@ pictures ``15_tree.png`` and ``15_tree_layout.png``.
    19   tree trials on      not timed  -         -       -         -      3,755,477
         placement (clock                                                  (core L)
         inverters)
+   20   release 1.2         -1.581     -4.588    +0.100  -         0      3,755,477
+        (mended RTL),       (global    (global   (GR)              (DRT)  (core L)
+        stopped in the      route)     route)
+        ECO round
    ===  ==================  =========  ========  ======  ========  =====  ===========

@@ -19,29 +19,32 @@ lanes in their columns around their SRAM pairs, the front end at the inner
 corner, the FIR combine by the baseband pins on the left edge, the ring node
 at the top left and the LMS engine in the left leg.
 
-**Status: release 1.1 (commit 85f6bc2, run 18) is not signed off.** The
-`signoff` command gave SIGNOFF PASS, but the requirements (Verification and
-sign-off) sign the design off only when one `make signoff` run gives SIGNOFF
-PASS and every project script passes, and `make check-clock` failed in that
-run. `make signoff` ran once, without a restart, from an empty build
-folder at commit 85f6bc2 on 8 threads pinned to cores 0 to 7, and gave
-SIGNOFF PASS (30 checks passed, the record among them; frozen, rebuilt,
-levels and faults not applicable). Its layout is that of release 1.0.1
-(runs 15 and 16), line for line. Every project check but one passed. The
-dsp_clk insertion (4.772 ns wide, 4.781 ns narrow, against 3.5 ns) and skew
-(1.721 ns against 0.6 ns) of specification 6.6 are missed, and stand in
-`signoff/pending` after three tree structures (runs 07 to 15, 14 and 17),
-none of which came within 0.7 ns of the insertion bound. A fourth
-structure, a tree of clock inverters planned for release 1.2, was built and
-judged on release 1.1's placement in run 19 and missed both bounds before
-routing, so it was not routed and release 1.2 has not been built. Release
-1.0 (run 11) is withdrawn, since its rebuild (run 12) failed sign-off.
+**Status: release 1.2 is not built, and no release is signed off.** The
+RTL of release 1.2 mends four faults of the RTL frozen at f423707 (release
+notes below), and the bench's three new runs fail on the old RTL and pass
+on the mended one. Its layout (run 20, `runs/20_release_1_2.rst`) went
+through routing and stopped in the ECO round: the new setup repair there
+brought lane 2's step registers from -1.728 ns to -0.123 ns and then to
++0.334 ns in its own timing, but left one SRAM output over its fanout
+limit, which the round's electrical check failed. The ECO round now
+repairs setup before `repair_design` (commit 9bf93dc); that order has not
+run yet, and `signoff run` and the project checks have not run on a
+release 1.2 layout. The size check's miss (77,867 cells as sign-off counts
+them, against 55,500, 1.5 times the requirement's estimate of 37,000) and
+the dsp_clk insertion and skew of specification 6.6 stand in
+`signoff/pending`. Release 1.1 (commit 85f6bc2, run 18) gave SIGNOFF PASS
+with the earlier size limit but failed `make check-clock`, and its RTL has
+the four faults; release 1.0 (run 11) is withdrawn. The requirements
+(Verification and sign-off) sign the design off only when one
+`make signoff` run gives SIGNOFF PASS and every project script passes.
 
 ## RTL freeze
 
-The RTL is frozen at commit f423707 ("Clock muxes as NAND pairs"), the last
-change to `rtl/`. After freeze an RTL change needs a reason from a report, a
-review or a failing test. The hand-off at freeze is the constraints of all
+The RTL was frozen at commit f423707 ("Clock muxes as NAND pairs"). After
+freeze an RTL change needs a reason from a report, a review or a failing
+test. The only change since is commit 60650be, which mends the four faults
+of release 1.2's notes, each shown by a bench run that fails on f423707's
+RTL. The hand-off at freeze is the constraints of all
 modes (`constraints/mondego_dec_wide.sdc`, `_narrow.sdc`, `_shift.sdc`) and
 the fixed outline below, which the specification (section 9.2) and the
 integration notes also state.
@@ -55,13 +58,14 @@ integration notes also state.
 
 ## Targets and results
 
-Bench and layout figures come from run 18, release 1.1: `make signoff`
-from an empty build folder at commit 85f6bc2 on 8 threads. Its layout and
-every figure but the RTL simulation time equal those of run 16 (release
-1.0.1), and run 15, that release's first build. Timing is the worst over the three modes and
-corners unless stated. Run 11, the withdrawn release 1.0, gave setup
-+0.998 ns, port skew 0.470 ns, clock slew 121 ps and the dsp_clk figures
-named below.
+Bench, coverage and mutant figures come from the mended RTL of release 1.2
+(`signoff run --only lock,design,bench,coverage,mutants` at commit
+613b1db). Layout figures come from run 18, release 1.1: `make signoff` from
+an empty build folder at commit 85f6bc2 on 8 threads, on the RTL before the
+mends; release 1.2 has no finished layout yet. Timing is the worst over the
+three modes and corners unless stated. Run 11, the withdrawn release 1.0,
+gave setup +0.998 ns, port skew 0.470 ns, clock slew 121 ps and the dsp_clk
+figures named below.
 
 | Target | Bound | Measured | Source |
 |---|---|---|---|
@@ -70,9 +74,9 @@ named below.
 | Tuning loop, window end to mod_tune | at most 7 cycles | 4 | bench, test=wide |
 | Rate switch recovery | at most 4,096 cycles | 1,647 cycles (final netlist with SDF, ss and ff) | make switch-sdf, run 18 |
 | Shortest dsp_clk phase in the switch | at least 6.0 ns | 6.523 ns (final netlist with SDF, ss) | make switch-sdf, run 18 |
-| Line and branch coverage | at least 90% | 99.6% lines, 99.1% branches | signoff coverage, run 18 |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 16 of 20 (15 and 103 caught by make check-gates only) | signoff mutants, run 18 |
-| Cells | about 37,000 | 35,779 at area mapping, 78,275 in the flow's synthesis | make cell-counts, signoff size |
+| Line and branch coverage | at least 90% | 99.6% lines, 99.1% branches | signoff coverage, mended RTL |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 16 of 20 (15 and 104 caught by make check-gates only; 92, 98 and 110 left no difference at any port over the twelve runs and 21 more seeds, and read as equivalent, without a proof) | signoff mutants, mended RTL |
+| Cells | about 37,000; sign-off allows 55,500 (1.5 times), buffers and ties aside | 77,867 as sign-off counts the flow's synthesis of the mended RTL (missed, in `signoff/pending`); 35,779 at area mapping on the RTL before the mends | signoff size, make cell-counts |
 | Setup, every mode and corner | no negative slack | +0.528 ns worst (wide, ss) | signoff slack, run 18 |
 | Hold, every mode and corner | no negative slack | +0.120 ns worst (ff) | signoff slack, run 18 |
 | Port skew (sign-off) | at most 0.5 ns | 0.481 ns (ss) | signoff clocks, run 18 |
@@ -90,10 +94,46 @@ named below.
 
 ## Release notes
 
-### After release 1.1 (not released)
+### Release 1.2 (not built)
 
-The work towards release 1.2 is in the clock stage. The RTL, the flow up to
-placement and the released tree are unchanged.
+Release 1.2 mends four faults of the RTL frozen at f423707, each with a
+bench run that fails on that RTL and passes on the mended one. It is to be
+laid out once from the mended RTL by the released flow and tree builder;
+run 20, its first build, stopped in the ECO round.
+
+- LMS gate: the gate closed at the edge at which CONTROL.run fell, one edge
+  before the engine saw the flush, so a hold just after a window end kept
+  the window count and applied the window's step at the next run rise. The
+  gate now stays open three edges after run falls, like the lane gates
+  (`hold_tune`).
+- Rate mux, ring reset: a ring reset during a switch to clk_b could let
+  clk_a in while clk_b was still enabled. Each request now clears its own
+  synchronizer when it falls, so after a reset enable_b can only fall, and
+  clk_a waits for it through the interlock; a running, selected clk_a runs
+  on (`mux_race`).
+- Rate mux, timeout: the stopped-clock timeout cleared the outgoing enable
+  even if that clock had just started again, cutting a phase. An activity
+  flop armed three ring_clk cycles before the timeout now holds the clear
+  off for a clock that has a rising edge, whose enable then falls at its
+  own falling edge (`mux_race`).
+- Ring handshake: a dsp-domain access whose ready missed its deadline could
+  answer the next frame with its own data. The dsp side now reports that it
+  is busy, through a synchronizer, and the node starts no handshake while
+  it is (`stale_access`).
+- The ECO round repairs setup on the extracted parasitics, ahead of
+  `repair_design`, skipping buffer removal (which crashed once) and with a
+  0.3 ns margin (run 20's record).
+- Interface and specification: two false statements corrected (frame
+  spacing, ring reset with a handshake in flight) and thirteen gaps filled;
+  specification 6.2 and 7 state the mended rate mux rules.
+- The locked size limit is now the requirement's 37,000 cells. The flow's
+  synthesis holds 77,867 cells as sign-off counts them, over the 55,500
+  that this allows, and the miss stands in `signoff/pending` with its cause.
+
+### Clock tree trials after release 1.1 (not in a release)
+
+A tree of clock inverters was planned and judged after release 1.1. No
+release uses it: release 1.2 keeps the released tree builder.
 
 - Specification 6.6 plans a dsp_clk tree of clock inverters below each gate
   (3.05 ns to the latest sink at ss by the kit's Liberty, 0.45 ns of skew),

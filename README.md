@@ -324,7 +324,10 @@ macro in the notch. That CI placement also failed the floorplan check's
 far-lane rule on far_write (65% of its path), which found a fault of the
 far-lane step (it counted the clock pin as fan-in), fixed in commit b936322.
 
-`.ci/run` on a clean clone of commit 20848b0, with an empty HOME and an
+`.ci/run` on a clean clone of commit 613b1db (the mended RTL and the
+twelve-run bench), with an empty HOME and an environment holding only PATH
+(flow on cores 8 to 11, function checks on 12 to 14, beside run 20), gave 6
+passed, 0 failed in 16 minutes 35 seconds. `.ci/run` on a clean clone of commit 20848b0, with an empty HOME and an
 environment holding only PATH (flow on cores 4 to 7, function checks on 12
 to 14, beside the tree trials of run 19), gave 6 passed, 0 failed in 21
 minutes 49 seconds. The same run of the commit before it stopped in

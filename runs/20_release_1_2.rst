@@ -87,6 +87,14 @@ each corner's extracted parasitics.
    Electrical check at ss: FAIL, 1 pins over a limit
    FAIL: lanes[1].u_lane/u_delay_bank/u_macro/dout1[24]      4      6     -2 (VIOLATED)
 
+As a development check, ``signoff run --only slack,clocks,electrical`` on
+that round's database (copied as a flow variant of its own, with no GDS)
+passed all three: setup +0.286 ns, hold +0.119 ns, 78 of 78 slack items,
+24 of 24 clock items and 28 of 28 electrical items. Sign-off's electrical
+check passed although the flow's check counts a fanout of 6 on that SRAM
+output against 4; why they differ was not traced, and the flow's check
+stays as it is.
+
 Commit 9bf93dc runs the setup repair ahead of ``repair_design``. A third
 run of ``make signoff`` in the same build folder at that commit started at
 17:28 and redoes the ECO round; it had not finished when this record was

@@ -141,7 +141,14 @@ foreach bterm [$block getBTerms] {
     puts "port     [$bterm getName] gets [$inst getName]"
 }
 global_connect
-set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__clkbuf_* */sky130_fd_sc_hd__clkdlybuf* */sky130_fd_sc_hd__sdlclkp*}]
+# The platform's list of cells not to use is not read in this session. Probe
+# cells carry shapes on every layer, and lpflow cells serve other supplies.
+# Without them on the list, global routing stopped on GRT-0029 (a pin with
+# no shape below met4) at a wire buffer that repair_timing had just changed;
+# which cell it chose was not recorded.
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__clkbuf_* */sky130_fd_sc_hd__clkdlybuf* */sky130_fd_sc_hd__sdlclkp*
+                             */sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_* */sky130_fd_sc_hd__edfxtp_1 */sky130_fd_sc_hd__edfxbp_1}]
+repair_design -slew_margin 10 -cap_margin 10
 
 # Setup is repaired here on the extracted parasitics, since the routing stage
 # repairs only hold. Release 1.2's global route left four lane 2 step
@@ -149,9 +156,9 @@ set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__clkbuf_* */sky130_fd_sc_hd__clkd
 # update_error. Buffer removal is skipped because it crashed
 # (Resizer::estimateSlewsAfterBufferRemoval). The margin covers the new nets
 # of cloned gates, which have no parasitics until they are routed: a first
-# round read +0.321 ns and its routed result -0.123 ns. repair_design comes
-# after it, because a clone adds a load to its input's driver (an SRAM
-# output reached a fanout of 6 against its limit of 4).
+# round read +0.321 ns and its routed result -0.123 ns. A clone adds a load
+# to its input's driver (an SRAM output reached a fanout of 6 against 4), so
+# repair_design runs again after it.
 repair_timing -setup -setup_margin 0.3 -skip_buffer_removal
 report_worst_slack -max -digits 3
 repair_design -slew_margin 10 -cap_margin 10

@@ -12,7 +12,7 @@ threads pinned to cores 0 to 7. The clone was moved to commit 613b1db
 (bench, documents, sign-off configuration) at 14:14 and to commit af2f814
 (setup repair in the ECO round) before the ECO round began. No other flow
 file changed, and the stamps, which hash their inputs, kept every stage up
-to the final one through both restarts below.
+to the final one through the restarts below.
 
 .. table:: Stages of run 20
 
@@ -33,6 +33,7 @@ to the final one through both restarts below.
                                 crashed in repair_timing
    ECO round (2)    about 60    28abfa7: -1.728 to -0.123 to +0.334 ns in
                                 its own timing; electrical check failed
+   ECO round (3)    2           9bf93dc: stopped on GRT-0029
    ===============  ==========  ===============================================
 
 Setup on lane 2's step registers
@@ -95,10 +96,18 @@ check passed although the flow's check counts a fanout of 6 on that SRAM
 output against 4; why they differ was not traced, and the flow's check
 stays as it is.
 
-Commit 9bf93dc runs the setup repair ahead of ``repair_design``. A third
-run of ``make signoff`` in the same build folder at that commit started at
-17:28 and redoes the ECO round; it had not finished when this record was
-written, so nothing of it is claimed here.
+- Third try (9bf93dc, setup repair ahead of ``repair_design``): the first
+  round's ``repair_timing`` stopped at once. Its parasitic update after a
+  move raised GRT-0029 (pin ``wire13412/X`` has no shape below met4), and
+  the script ended on it. The ECO session reads the kit's Liberty
+  directly, so the platform's list of cells not to use (probe cells, with
+  shapes on every layer, and lpflow cells) did not apply there.
+
+Commit b88249e gives the ECO session that list, goes back to the second
+try's order and runs ``repair_design`` again after the setup repair. A
+fourth try (``make eco`` in the same build folder at that commit) started
+at 17:57 UTC; it had not finished when this record was written, so nothing
+of it is claimed here.
 
 .. image:: 20_final_units.png
 

@@ -23,12 +23,14 @@ at the top left and the LMS engine in the left leg.
 RTL of release 1.2 mends four faults of the RTL frozen at f423707 (release
 notes below), and the bench's three new runs fail on the old RTL and pass
 on the mended one. Its layout (run 20, `runs/20_release_1_2.rst`) went
-through routing and stopped in the ECO round: the new setup repair there
+through routing and stopped in the ECO round. The new setup repair there
 brought lane 2's step registers from -1.728 ns to -0.123 ns and then to
 +0.334 ns in its own timing, but left one SRAM output over its fanout
-limit, which the round's electrical check failed. The ECO round now
-repairs setup before `repair_design` (commit 9bf93dc); that order has not
-run yet, and `signoff run` and the project checks have not run on a
+limit, which the round's electrical check failed (sign-off's slack, clocks
+and electrical checks passed on that database, setup +0.286 ns, as a
+development check). A later try stopped on a cell that the ECO session was
+free to use. The ECO round of commit b88249e, which addresses both, has not
+finished a run, and `signoff run` and the project checks have not run on a
 release 1.2 layout. The size check's miss (77,867 cells as sign-off counts
 them, against 55,500, 1.5 times the requirement's estimate of 37,000) and
 the dsp_clk insertion and skew of specification 6.6 stand in
@@ -120,9 +122,10 @@ run 20, its first build, stopped in the ECO round.
   answer the next frame with its own data. The dsp side now reports that it
   is busy, through a synchronizer, and the node starts no handshake while
   it is (`stale_access`).
-- The ECO round repairs setup on the extracted parasitics, ahead of
-  `repair_design`, skipping buffer removal (which crashed once) and with a
-  0.3 ns margin (run 20's record).
+- The ECO round repairs setup on the extracted parasitics between two
+  `repair_design` passes, skipping buffer removal (which crashed once),
+  with a 0.3 ns margin and with the platform's cells not to use (run 20's
+  record).
 - Interface and specification: two false statements corrected (frame
   spacing, ring reset with a handshake in flight) and thirteen gaps filled;
   specification 6.2 and 7 state the mended rate mux rules.

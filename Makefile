@@ -84,7 +84,7 @@ place_inputs     = $(addprefix $(FLOW)/,guides.tcl corner.tcl banks.tcl place.tc
 cts_inputs       = $(addprefix $(FLOW)/,clock.tcl tree.tcl tree_four.tcl tree_root.tcl tree_repeat.tcl tree_inverter.tcl polarity.tcl legalize.tcl) $(STAMPS)/place.sum
 route_inputs     = $(addprefix $(FLOW)/,route.tcl antenna.tcl hold.tcl legalize.tcl) $(STAMPS)/cts.sum
 final_inputs     = $(FLOW)/final.tcl $(STAMPS)/route.sum
-eco_inputs       = $(addprefix $(FLOW)/,eco.tcl eco_check.tcl eco_check.sh extract.tcl hold.tcl legalize.tcl) $(STAMPS)/final.sum
+eco_inputs       = $(addprefix $(FLOW)/,eco.tcl eco_repair.tcl eco_check.tcl eco_check.sh extract.tcl hold.tcl legalize.tcl) $(STAMPS)/final.sum
 
 synth_section     = Floorplan
 floorplan_section = Placement

@@ -1,0 +1,264 @@
+# ==============================================================================
+# eco_repair.tcl : the ECO round's repair, sourced by eco.tcl
+# ==============================================================================
+
+set kit $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set libraries {
+    ss sky130_fd_sc_hd__ss_100C_1v60.lib
+    tt sky130_fd_sc_hd__tt_025C_1v80.lib
+    ff sky130_fd_sc_hd__ff_n40C_1v95.lib
+}
+
+# ------------------------------------------------------------------------------
+# Database and timing
+# ------------------------------------------------------------------------------
+
+define_corners ss tt ff
+foreach {corner file} $libraries {
+    read_liberty -corner $corner $kit/$file
+    read_liberty -corner $corner $::env(MONDEGO_SRAM_LIB)
+}
+read_db $::env(MONDEGO_DATABASE)
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc $::env(MONDEGO_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+foreach corner {ss tt ff} {
+    read_spef -corner $corner $::env(MONDEGO_SPEF_[string toupper $corner])
+}
+
+report_worst_slack -min -digits 3
+report_worst_slack -max -digits 3
+
+# Nets over a slew or capacitance limit, by name, from a report of the
+# violators. Clock nets are left to the tree.
+proc electrical_nets {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set report [sta::redirect_string_end]
+    puts $report
+    set nets {}
+    foreach line [split $report \n] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+) \(VIOLATED\)} $line -> name slack]} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} continue
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isSpecial]} continue
+        dict set nets [$net getName] $net
+    }
+    return $nets
+}
+
+# The list is taken here, on the extracted parasitics, since repair_design
+# judges every net that it changes by estimate (EST-0027) and so reports a
+# resized driver's long net as repaired (the rebuild at 190da1c kept a 1.39 mm
+# net 18 ps over the slew limit that way).
+set wire_nets [electrical_nets]
+puts "wire     [dict size $wire_nets] nets over a limit with extracted parasitics"
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+global_route -start_incremental -allow_congestion
+
+# An output port whose net reaches logic gets a buffer of its own at the port,
+# so that the chip's load stays off the block's logic. The port keeps its net
+# (and the net its name); the driver and the logic move to a new net.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {!$loads} continue
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [ord::microns_to_dbu 12]), [ord::microns_to_dbu 2286])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [ord::microns_to_dbu 12]), [ord::microns_to_dbu 2236])}]
+    set inner [odb::dbNet_create $block eco_port_net_[incr port_buffers]]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+    }
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4] eco_port_buffer_$port_buffers]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $inner
+    [$inst findITerm X] connect $net
+    puts "port     [$bterm getName] gets [$inst getName]"
+}
+global_connect
+# The platform's list of cells not to use is not read in this session. Probe
+# cells carry shapes on every layer, and lpflow cells serve other supplies.
+# Without them on the list, global routing stopped on GRT-0029 (a pin with
+# no shape below met4) at a wire buffer that repair_timing had just changed;
+# which cell it chose was not recorded.
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__clkbuf_* */sky130_fd_sc_hd__clkdlybuf* */sky130_fd_sc_hd__sdlclkp*
+                             */sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_* */sky130_fd_sc_hd__edfxtp_1 */sky130_fd_sc_hd__edfxbp_1}]
+repair_design -slew_margin 10 -cap_margin 10
+
+# Setup is repaired here on the extracted parasitics, since the routing stage
+# repairs only hold. Release 1.2's global route left four lane 2 step
+# registers at -1.58 ns, at the end of a chain of wire buffers from
+# update_error. Buffer removal is skipped because it crashed
+# (Resizer::estimateSlewsAfterBufferRemoval). The margin covers the new nets
+# of cloned gates, which have no parasitics until they are routed: a first
+# round read +0.321 ns and its routed result -0.123 ns. A clone adds a load
+# to its input's driver (an SRAM output reached a fanout of 6 against 4), so
+# repair_design runs again after it.
+repair_timing -setup -setup_margin 0.3 -skip_buffer_removal
+report_worst_slack -max -digits 3
+repair_design -slew_margin 10 -cap_margin 10
+report_check_types -max_slew -max_capacitance -violators
+
+# Nets still over a limit after repair_design, with those over before it,
+# are routed again (run 11: a lane net of 210 um between its pins routed
+# over 1.5 mm). Their diodes go, since they were placed for the old route and
+# the antenna passes below judge the new one. A net whose pins span more than
+# 400 um, and in the second round any net still over, gets a buffer halfway
+# between its driver and its loads. The global router keeps a net's old route
+# unless the net changes, so the driver is connected again to mark it.
+dict for {name net} [electrical_nets] {
+    dict set wire_nets $name $net
+}
+set long_buffers 0
+set removed_diodes 0
+dict for {name net} $wire_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    dict set wire_nets $name $net
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[string match *__diode_* [$master getName]]} {
+            odb::dbInst_destroy [$iterm getInst]
+            incr removed_diodes
+        } elseif {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    set box [$net getTermBBox]
+    set span [ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]]
+    set message [format "wire     %s: span %.0f um, routed again" $name $span]
+    if {($span > 400 || $round > 1) && [llength $loads]} {
+        lassign [$driver getAvgXY] found dx dy
+        set lx 0
+        set ly 0
+        set pins {}
+        foreach iterm $loads {
+            lassign [$iterm getAvgXY] found x y
+            incr lx $x
+            incr ly $y
+            lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+        set x [expr {($dx + $lx / [llength $loads]) / 2}]
+        set y [expr {($dy + $ly / [llength $loads]) / 2}]
+        incr long_buffers
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $pins \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name eco_wire_${round}_$long_buffers -net_name eco_wire_net_${round}_$long_buffers
+        append message ", buffer eco_wire_${round}_$long_buffers halfway"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    $driver disconnect
+    $driver connect $net
+    puts $message
+}
+puts "wire     [dict size $wire_nets] nets over a limit routed again, $long_buffers buffers, $removed_diodes diodes removed"
+
+# A register clock pin over 0.24 ns of slew at ss (150 ps at tt, sign-off's
+# bound) on a net with few such pins gets a clock buffer of its own at the
+# pin (run 10: a rate mux register on a level net of the ring_clk builder).
+# Clock gates and macros are left to the tree, whose trunks carry their own
+# routing rule.
+set clock_buffers 0
+set slow_pins {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set over {}
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![$iterm isInputSignal] || ![$master isSequential] || [$master isBlock] || [regexp {clkp} [$master getName]]} continue
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set slew [get_property $pin slew_max_rise]
+        if {$slew ne "INF" && $slew > 0.24} { lappend over [list $pin $iterm $slew] }
+    }
+    if {[llength $over] > 4} {
+        puts "clock    [$net getName]: [llength $over] register pins over 0.24 ns, left"
+        continue
+    }
+    foreach item $over { lappend slow_pins $item }
+}
+foreach item $slow_pins {
+    lassign $item pin iterm slew
+    lassign [$iterm getAvgXY] found x y
+    incr clock_buffers
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins $pin \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_clock_${round}_$clock_buffers -net_name eco_clock_net_${round}_$clock_buffers
+    [$iterm getNet] setSigType CLOCK
+    puts [format "clock    %s at %.3f ns gets eco_clock_%d_%d" [get_full_name $pin] $slew $round $clock_buffers]
+}
+
+# Hold: delay cells in rounds (hold.tcl), legalized once below. The margin
+# covers the ECO session's own timing, which read +0.030 ns on run 08's round
+# where sign-off then found -0.085 ns at ff.
+source $::env(MONDEGO_FLOW)/hold.tcl
+insert_hold_cells eco_hold_$round 0.12 0.10
+report_worst_slack -min -digits 3
+report_worst_slack -max -digits 3
+
+# Unchanged cells are held while the new and resized ones are legalized
+set moved {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend moved $inst
+        }
+    }
+}
+source $::env(MONDEGO_FLOW)/legalize.tcl
+detailed_placement
+foreach inst $moved {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets of every new or resized cell are routed again
+set touched 0
+set touched_nets {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set wire [$net getWire]
+        dict set touched_nets [string map {\\ ""} [$net getName]] 1
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr touched
+        }
+    }
+}
+dict for {name net} $wire_nets {
+    dict set touched_nets [string map {\\ ""} $name] 1
+}
+puts "eco      $touched nets opened for routing"
+global_route -end_incremental -allow_congestion
+set_routing_layers -signal met1-met4 -clock met1-met4

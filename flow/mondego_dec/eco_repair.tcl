@@ -111,14 +111,15 @@ repair_design -slew_margin 10 -cap_margin 10
 # repairs only hold. Release 1.2's global route left four lane 2 step
 # registers at -1.58 ns, at the end of a chain of wire buffers from
 # update_error. Buffer removal is skipped because it crashed
-# (Resizer::estimateSlewsAfterBufferRemoval). The margin covers the new nets
-# of cloned gates, which have no parasitics until they are routed: a first
-# round read +0.321 ns and its routed result -0.123 ns. A clone adds a load
-# to its input's driver (an SRAM output reached a fanout of 6 against 4), so
-# repair_design runs again after it.
-repair_timing -setup -setup_margin 0.3 -skip_buffer_removal
+# (Resizer::estimateSlewsAfterBufferRemoval). The margin covers the nets
+# that the repair changes, which have no extracted parasitics until they are
+# routed: a first round read +0.321 ns and its routed result -0.123 ns.
+# Gates are not cloned: a clone adds a load to its input's driver (an SRAM
+# output reached a fanout of 6 against 4), and repair_design run after the
+# clones stopped on RSZ-0074 in a second round (no global route to one of a
+# changed net's pins).
+repair_timing -setup -setup_margin 0.3 -skip_buffer_removal -skip_gate_cloning
 report_worst_slack -max -digits 3
-repair_design -slew_margin 10 -cap_margin 10
 report_check_types -max_slew -max_capacitance -violators
 
 # Nets still over a limit after repair_design, with those over before it,

@@ -31,11 +31,14 @@ foreach corner {ss tt ff} {
 report_worst_slack -min -digits 3
 report_worst_slack -max -digits 3
 
-# Nets over a slew or capacitance limit, by name, from a report of the
-# violators. Clock nets are left to the tree.
+# Nets over a slew, capacitance or fanout limit, by name, from a report of
+# the violators. Clock nets are left to the tree. The routing stage's
+# antenna diodes count as loads: release 1.2's lane 1 delay bank output
+# dout1[24] drives one buffer and five diodes, over the SRAM's fanout limit
+# of 4, and those diodes go below with the net's old route.
 proc electrical_nets {} {
     sta::redirect_string_begin
-    report_check_types -max_slew -max_capacitance -violators
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
     set report [sta::redirect_string_end]
     puts $report
     set nets {}

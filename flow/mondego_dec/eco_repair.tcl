@@ -117,10 +117,9 @@ repair_design -slew_margin 10 -cap_margin 10
 # (Resizer::estimateSlewsAfterBufferRemoval). The margin covers the nets
 # that the repair changes, which have no extracted parasitics until they are
 # routed: a first round read +0.321 ns and its routed result -0.123 ns.
-# Gates are not cloned: a clone adds a load to its input's driver (an SRAM
-# output reached a fanout of 6 against 4), and repair_design run after the
-# clones stopped on RSZ-0074 in a second round (no global route to one of a
-# changed net's pins).
+# Gates are not cloned: repair_design run after the clones stopped on
+# RSZ-0074 in a second round (no global route to one of a changed net's
+# pins).
 repair_timing -setup -setup_margin 0.3 -skip_buffer_removal -skip_gate_cloning
 report_worst_slack -max -digits 3
 report_check_types -max_slew -max_capacitance -violators

@@ -71,8 +71,8 @@ RATE_SELECT over the ring, and forces a stopped outgoing clock off after
 controller uses it. scan_clk runs only during a scan load. The 6.0 ns bound on
 the shortest dsp_clk phase holds for clk_a and clk_b with a 50% duty cycle at
 the pins. Each 1% of duty error takes about 0.13 ns (clk_a) or 0.17 ns (clk_b)
-from the margin at ss, which was 0.43 ns in run 15 (shortest phase at the
-sinks 6.435 ns).
+from the margin at ss, which was 0.47 ns in run 20, release 1.2 (shortest
+phase at the sinks 6.470 ns).
 
 bb_clk is the block's dsp_clk, forwarded. The baseband captures bb_i, bb_q and
 bb_valid on the rising edge of bb_clk, with 6.7 ns (wide) or 8.3 ns (narrow)
@@ -96,20 +96,20 @@ that the outgoing clock was taken as stopped. An output of the old rate can
 still leave at the edge where the restart takes effect, so the baseband should
 take the first output at the new rate once the next interval matches it.
 
-The switch was simulated on the run 11 final netlist with the layout's delays
+The switch was simulated on the run 20 final netlist with the layout's delays
 (``make switch-sdf``, seed 1, four switches each way at ss and at ff). Cycles
 are dsp_clk cycles from the select write.
 
-.. table:: Rate switch with SDF (run 11 netlist)
+.. table:: Rate switch with SDF (run 20 netlist)
 
    ======  ===============  ===================  ===================  ==============
    Corner  Direction        To the new mode      To the first valid   Shortest phase
                                                  output
    ======  ===============  ===================  ===================  ==============
-   ss      wide to narrow   58                   1,647                6.525 ns
-   ss      narrow to wide   47 to 48             468 to 469           6.525 ns
-   ff      wide to narrow   57 to 58             1,646 to 1,647       6.612 ns
-   ff      narrow to wide   47 to 48             468 to 469           6.612 ns
+   ss      wide to narrow   56 to 57             1,645 to 1,646       6.534 ns
+   ss      narrow to wide   46                   467                  6.534 ns
+   ff      wide to narrow   56                   1,645                6.626 ns
+   ff      narrow to wide   45 to 46             466 to 467           6.626 ns
    ======  ===============  ===================  ===================  ==============
 
 The simulation applies no timing checks, since Icarus has none, and its
@@ -124,25 +124,26 @@ registers on port paths, so the chip must place its clock edges at the pins
 with the block's insertion in mind. The next table gives the measured
 insertion from each clock pin to the latest dsp_clk sink at ss, and the
 arrival of the forwarded bb_clk at its pin, from the final database with its
-extracted parasitics (``make check-clock``, run 15, release 1.0.1's
-signed-off ECO round database).
+extracted parasitics (``make check-clock``, run 20, release 1.2's ECO
+round database).
 
-.. table:: Clock latency at ss (run 15)
+.. table:: Clock latency at ss (run 20)
 
    ======  ========  ===============  ===============  ==============
    Mode    Clock     Earliest sink    Latest sink      bb_clk at pin
    ======  ========  ===============  ===============  ==============
-   wide    clk_a     3.051 ns         4.772 ns         3.605 ns
-   narrow  clk_b     3.060 ns         4.781 ns         3.614 ns
-   shift   scan_clk  3.390 ns         5.111 ns         3.945 ns
+   wide    clk_a     2.999 ns         4.735 ns         3.674 ns
+   narrow  clk_b     3.029 ns         4.766 ns         3.705 ns
+   shift   scan_clk  3.430 ns         5.167 ns         4.105 ns
    ======  ========  ===============  ===============  ==============
 
 The mean clock arrival at the registers on port paths, which the port
-budgets count from, is 3.389 ns in wide, 3.400 ns in narrow and 3.718 ns in
-shift at ss (1.885, 1.892 and 2.076 ns at tt; 1.247, 1.252 and 1.366 ns at
-ff), and no such register is clocked more than 0.481 ns from that mean
-(sign-off's clocks check, run 15). The latest sinks are SRAM input registers, which the
-SRAM clock order clocks a stage after the macro pin.
+budgets count from, is 3.340 ns in wide, 3.367 ns in narrow and 3.759 ns in
+shift at ss (1.856, 1.872 and 2.099 ns at tt; 1.231, 1.242 and 1.381 ns at
+ff), and no such register is clocked more than 0.474 ns from that mean
+(sign-off's clocks check, run 20). The furthest is an SRAM input register
+(lane 0's coefficient bank, wmask0_q[0]); the latest sinks of the tree are
+lane 2's sum registers.
 
 The latency misses the block's bound of 3.5 ns (see the README). A chip that
 balances clk_a, clk_b and scan_clk against other blocks must take these
@@ -278,35 +279,36 @@ minimum and maximum clock tree paths. mod_data is checked against the falling
 edge of clk_a or clk_b. bb_clk is a clock-to-output arc of the mode's source
 clock. It rises only after a rising source edge and falls only after a
 falling one, but the writer fills the other transition of each bb_clk arc
-with a negative delay (down to -6.74 ns at ss in wide, -8.40 ns in narrow
-and -20.07 ns in shift, run 15, ``make view-figures``).
+with a negative delay (down to -6.72 ns at ss in wide, -8.38 ns in narrow
+and -20.05 ns in shift, run 20, ``make views``).
 Those tables are deleted after writing, since a top would take them as the
 earliest bb_clk edges. A generated clock at the block's bb_clk pin finds no
 path through the model in OpenSTA, so a top times the baseband interface with
 bb_clk as this clock-to-output arc.
 
 The next table gives figures of the models at the smallest load of their
-tables (0.5 fF), from ``make views`` on the run 15 database (release 1.0.1).
-Insertion is the rising maximum clock tree path of the source clock.
+tables (0.5 fF), from ``make views`` on the run 20 database (release 1.2).
+Insertion is the rising maximum clock tree path of the source clock, and
+both outputs are the rising arcs from it.
 
 .. table:: Model figures (ns)
 
    ======  ======  ==========  ===========  ===============
    Mode    Corner  Insertion   bb_clk rise  bb_valid output
    ======  ======  ==========  ===========  ===============
-   wide    ss      4.428       3.224        4.466
-   wide    tt      2.472       1.796        2.419
-   wide    ff      1.607       1.190        1.583
-   narrow  ss      4.432       3.227        4.470
-   narrow  tt      2.475       1.799        2.422
-   narrow  ff      1.609       1.192        1.585
-   shift   ss      4.762       3.558        4.801
-   shift   tt      2.665       1.989        2.612
-   shift   ff      1.727       1.309        1.702
+   wide    ss      4.395       3.310        4.590
+   wide    tt      2.471       1.852        2.494
+   wide    ff      1.602       1.230        1.628
+   narrow  ss      4.416       3.332        4.612
+   narrow  tt      2.485       1.866        2.507
+   narrow  ff      1.612       1.240        1.638
+   shift   ss      4.815       3.730        5.011
+   shift   tt      2.713       2.095        2.736
+   shift   ff      1.752       1.380        1.777
    ======  ======  ==========  ===========  ===============
 
-The wide model's insertion at ss (4.428 ns) lies below the clock report's
-latest sink of section 4.2 (4.772 ns). The clock report applies the mode
+The wide model's insertion at ss (4.395 ns) lies below the clock report's
+latest sink of section 4.2 (4.735 ns). The clock report applies the mode
 SDC's 5% late derate, which the writer sets aside (below); that accounts for
 about 0.22 ns of the difference, and the remaining 0.12 ns was not traced.
 
@@ -318,10 +320,10 @@ models leave out the following.
   SDCs. A model written with the derates read equals one written without.
 - The earliest path. Each clock-to-output arc is the latest path at its
   corner. At ff in wide the earliest and latest rising arrivals at an
-  output's driver differ by up to 0.197 ns (bb_i[6], run 15 database with
-  the ff SPEF of ``make views``, ``make view-figures``), which a hold check
-  at the top does not see. Run 06's database gave 14 ps there; the change
-  was not traced.
+  output's driver differ by up to 0.201 ns (bb_i[8], run 20 database with
+  the ff SPEF of ``make views``, ``make view-figures``; 0.197 ns in run
+  15), which a hold check at the top does not see. Run 06's database gave
+  14 ps there; the change was not traced.
 - The SRAM's corners. Its typical view serves at every corner, and the
   models carry no SRAM timing check beyond what that view gives. Paths inside
   the block, those through the SRAMs included, are in no model. They are
@@ -336,23 +338,24 @@ models leave out the following.
 - Design rules. No pin carries max_transition or max_capacitance. The mode
   SDCs bound every transition at 1.5 ns.
 - Outline area. The cell's area is the sum of its instances' Liberty areas,
-  SRAMs included (1,645,695 um2), not the area of the L (3,855,000 um2).
+  SRAMs included (1,679,099 um2 in run 20), not the area of the L
+  (3,855,000 um2).
 
 6.4 Netlists and parasitics
 ---------------------------
 
-``mondego_dec.v`` holds the logic cells and the six SRAMs (80,128 instances
-in run 15) without supply ports, and leaves out the fill, tap, decap and
-antenna diode cells (316,983). The layout has no decap cells. ``mondego_dec_physical.v``
+``mondego_dec.v`` holds the logic cells and the six SRAMs (81,755 instances
+in run 20) without supply ports, and leaves out the fill, tap, decap and
+antenna diode cells (317,941). The layout has no decap cells. ``mondego_dec_physical.v``
 holds every cell, with VDD and VSS as ports and each cell's supply pins
 connected.
 
-Each SPEF holds every routed net (80,442 in run 15) with its coupling
+Each SPEF holds every routed net (82,070 in run 20) with its coupling
 capacitance.
 Coupling below 0.1 fF is grounded. The SPEF names the diodes' pins, so it
 belongs with the physical netlist, which OpenSTA annotates without a warning.
-With the logical netlist, OpenSTA warns for each diode pin (18,102 warnings
-at ff on run 15's database) and leaves 130 drivers unannotated and 454
+With the logical netlist, OpenSTA warns for each diode pin (18,207 warnings
+at ff on run 20's database) and leaves 133 drivers unannotated and 462
 partly annotated there (``make view-figures``). The drivers that stay
 unannotated with either netlist have no wire (floating clock tree dummy
 loads, unused SRAM outputs and unused tie outputs).

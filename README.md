@@ -12,33 +12,30 @@ coefficient banks. The block is one flat level in sky130hd with six
 wide (clk_a, 75 MHz, decimation 16), narrow (clk_b, 60 MHz, decimation 32) and
 scan shift modes.
 
-![Routed layout by unit](runs/15_final_units.png)
+![Routed layout by unit](runs/20_final_units.png)
 
-The picture is the routed layout of releases 1.0.1 and 1.1 (runs 15, 16 and 18, the same layout), cells coloured by unit: the three
+The picture is the routed layout of release 1.2 (run 20, after the ECO
+round), cells coloured by unit: the three
 lanes in their columns around their SRAM pairs, the front end at the inner
 corner, the FIR combine by the baseband pins on the left edge, the ring node
 at the top left and the LMS engine in the left leg.
 
-**Status: release 1.2 is not built, and no release is signed off.** The
-RTL of release 1.2 mends four faults of the RTL frozen at f423707 (release
-notes below), and the bench's three new runs fail on the old RTL and pass
-on the mended one. Its layout (run 20, `runs/20_release_1_2.rst`) went
-through routing and stopped in the ECO round. The new setup repair there
-brought lane 2's step registers from -1.728 ns to -0.123 ns and then to
-+0.334 ns in its own timing, but left one SRAM output over its fanout
-limit, which the round's electrical check failed (sign-off's slack, clocks
-and electrical checks passed on that database, setup +0.286 ns, as a
-development check). A later try stopped on a cell that the ECO session was
-free to use. The ECO round of commit b88249e, which addresses both, has not
-finished a run, and `signoff run` and the project checks have not run on a
-release 1.2 layout. The size check's miss (77,867 cells as sign-off counts
-them, against 55,500, 1.5 times the requirement's estimate of 37,000) and
-the dsp_clk insertion and skew of specification 6.6 stand in
-`signoff/pending`. Release 1.1 (commit 85f6bc2, run 18) gave SIGNOFF PASS
-with the earlier size limit but failed `make check-clock`, and its RTL has
-the four faults; release 1.0 (run 11) is withdrawn. The requirements
-(Verification and sign-off) sign the design off only when one
-`make signoff` run gives SIGNOFF PASS and every project script passes.
+**Status: release 1.2 is built (run 20) and is not signed off.** Its RTL
+mends four faults of the RTL frozen at f423707 (release notes below), and
+the bench's three new runs fail on the old RTL and pass on the mended one.
+On its layout `signoff run` gives SIGNOFF OPEN: 29 checks pass and the
+size check fails, listed in `signoff/pending` (77,867 cells as sign-off
+counts them, against 55,500, 1.5 times the requirement's estimate of
+37,000). Of the project checks, `make check-clock` (dsp_clk insertion and
+skew of specification 6.6) and `make check-sram-order` (two read-data
+registers up to 0.034 ns after their macro's clock pin) fail and stand in
+`signoff/pending` with their figures; the others pass. So `make signoff`
+exits non-zero, as written. The requirements (Verification and sign-off)
+sign the design off only when one `make signoff` run gives SIGNOFF PASS
+and every project script passes, and no release has done both: release
+1.1 (commit 85f6bc2, run 18) gave SIGNOFF PASS with the earlier size limit
+but failed `make check-clock`, and its RTL has the four faults; release
+1.0 (run 11) is withdrawn.
 
 ## RTL freeze
 
@@ -60,48 +57,56 @@ integration notes also state.
 
 ## Targets and results
 
-Bench, coverage and mutant figures come from the mended RTL of release 1.2
-(`signoff run --only lock,design,bench,coverage,mutants` at commit
-613b1db). Layout figures come from run 18, release 1.1: `make signoff` from
-an empty build folder at commit 85f6bc2 on 8 threads, on the RTL before the
-mends; release 1.2 has no finished layout yet. Timing is the worst over the
-three modes and corners unless stated. Run 11, the withdrawn release 1.0,
-gave setup +0.998 ns, port skew 0.470 ns, clock slew 121 ps and the dsp_clk
-figures named below.
+Figures come from run 20, release 1.2: `make signoff` on 8 threads, with
+the stages up to the final one from an empty build folder at commit 60650be
+and the ECO round, sign-off and the project checks at the release commit
+dbe19f2 (release notes). Timing is the worst over the three modes and
+corners unless stated. Release 1.1 (run 18, the RTL before the mends) gave
+setup +0.528 ns, port skew 0.481 ns and clock slew 136 ps; run 11, the
+withdrawn release 1.0, gave setup +0.998 ns, port skew 0.470 ns and clock
+slew 121 ps.
 
 | Target | Bound | Measured | Source |
 |---|---|---|---|
 | Output interval, wide | at most 16 cycles, every interval exactly 16 | 16 | bench, test=wide |
 | Output interval, narrow | at most 32, every interval exactly 32 | 32 | bench, test=narrow |
 | Tuning loop, window end to mod_tune | at most 7 cycles | 4 | bench, test=wide |
-| Rate switch recovery | at most 4,096 cycles | 1,647 cycles (final netlist with SDF, ss and ff) | make switch-sdf, run 18 |
-| Shortest dsp_clk phase in the switch | at least 6.0 ns | 6.523 ns (final netlist with SDF, ss) | make switch-sdf, run 18 |
-| Line and branch coverage | at least 90% | 99.6% lines, 99.1% branches | signoff coverage, mended RTL |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 16 of 20 (15 and 104 caught by make check-gates only; 92, 98 and 110 left no difference at any port over the twelve runs and 21 more seeds, and read as equivalent, without a proof) | signoff mutants, mended RTL |
-| Cells | about 37,000; sign-off allows 55,500 (1.5 times), buffers and ties aside | 77,867 as sign-off counts the flow's synthesis of the mended RTL (missed, in `signoff/pending`); 35,779 at area mapping on the RTL before the mends | signoff size, make cell-counts |
-| Setup, every mode and corner | no negative slack | +0.528 ns worst (wide, ss) | signoff slack, run 18 |
-| Hold, every mode and corner | no negative slack | +0.120 ns worst (ff) | signoff slack, run 18 |
-| Port skew (sign-off) | at most 0.5 ns | 0.481 ns (ss) | signoff clocks, run 18 |
-| Clock slew at tt (sign-off) | at most 150 ps | 136 ps | signoff clocks, run 18 |
-| Slew, capacitance, fanout | the kit's limits | met at every corner | signoff electrical, run 18 |
-| dsp_clk insertion, wide and narrow | at most 3.5 ns | 4.772 ns wide, 4.781 narrow (missed; run 11 4.432 and 4.425) | make check-clock, run 18 |
-| dsp_clk skew, every mode | at most 0.6 ns | 1.721 ns (missed; run 11 1.436) | make check-clock, run 18 |
-| Shortest phase at the sinks | at least 6.0 ns | 6.435 ns | make check-clock, run 18 |
-| SRAM clock order (specification 6.5) | every margin at least 0, inputs 0.1 ns after the pin | +0.047 ns worst (read, ff); inputs 0.183 ns | make check-sram-order, run 18 |
-| Scan shift, every chain | exact stitched length | all nine chains exact (493 to 503 flops) | make check-scan, run 18 |
-| IR drop per rail | at most 3% | 0.056% on each rail | signoff ir, run 18 |
-| Power, wide workload | reported | 101.6 mW (tt) | signoff power, run 18 |
-| Antenna | the kit's rules | no net over | signoff antenna, run 18 |
-| DRC and LVS | clean | clean (SRAMs as the kit's black boxes) | signoff drc, lvs, run 18 |
+| Rate switch recovery | at most 4,096 cycles | 1,646 cycles (final netlist with SDF, ss and ff) | make switch-sdf, run 20 |
+| Shortest dsp_clk phase in the switch | at least 6.0 ns | 6.534 ns (final netlist with SDF, ss) | make switch-sdf, run 20 |
+| Line and branch coverage | at least 90% | 99.6% lines, 99.1% branches | signoff coverage, run 20 |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 16 of 20 (15 and 104 caught by make check-gates only; 92, 98 and 110 left no difference at any port over the twelve runs and 21 more seeds, and read as equivalent, without a proof) | signoff mutants, run 20 |
+| Cells | about 37,000; sign-off allows 55,500 (1.5 times), buffers and ties aside | 77,867 as sign-off counts the flow's synthesis of the mended RTL (missed, in `signoff/pending`); 35,779 at area mapping on the RTL before the mends | signoff size (run 20), make cell-counts |
+| Setup, every mode and corner | no negative slack | +0.235 ns worst (wide, ss) | signoff slack, run 20 |
+| Hold, every mode and corner | no negative slack | +0.120 ns worst (ff) | signoff slack, run 20 |
+| Port skew (sign-off) | at most 0.5 ns | 0.474 ns (ss) | signoff clocks, run 20 |
+| Clock slew at tt (sign-off) | at most 150 ps | 124 ps | signoff clocks, run 20 |
+| Slew, capacitance, fanout | the kit's limits | met at every corner | signoff electrical, run 20 |
+| dsp_clk insertion, wide and narrow | at most 3.5 ns | 4.735 ns wide, 4.766 narrow (missed, in `signoff/pending`; run 18 4.772 and 4.781) | make check-clock, run 20 |
+| dsp_clk skew, every mode | at most 0.6 ns | 1.737 ns (missed, in `signoff/pending`; run 18 1.721) | make check-clock, run 20 |
+| Shortest phase at the sinks | at least 6.0 ns | 6.470 ns | make check-clock, run 20 |
+| SRAM clock order (the check's rules, stricter than specification 6.5) | every margin at least 0, inputs 0.1 ns after the pin | -0.034 ns worst (read, ss; missed, in `signoff/pending`; run 18 +0.047); inputs 0.182 ns | make check-sram-order, run 20 |
+| Scan shift, every chain | exact stitched length | all nine chains exact (493 to 504 flops) | make check-scan, run 20 |
+| IR drop per rail | at most 3% | 0.056% on each rail | signoff ir, run 20 |
+| Power, wide workload | reported | 101.8 mW (tt) | signoff power, run 20 |
+| Antenna | the kit's rules | no net over | signoff antenna, run 20 |
+| DRC and LVS | clean | clean (SRAMs as the kit's black boxes) | signoff drc, lvs, run 20 |
 
 ## Release notes
 
-### Release 1.2 (not built)
+### Release 1.2 (commit dbe19f2, run 20)
 
 Release 1.2 mends four faults of the RTL frozen at f423707, each with a
-bench run that fails on that RTL and passes on the mended one. It is to be
-laid out once from the mended RTL by the released flow and tree builder;
-run 20, its first build, stopped in the ECO round.
+bench run that fails on that RTL and passes on the mended one, and is laid
+out once from the mended RTL by the released flow and tree builder (run 20,
+`runs/20_release_1_2.rst`). Its stages up to the final one ran from an
+empty build folder at commit 60650be; no input of those stages changed
+after it, as the content stamps show. `make signoff` at the release commit
+dbe19f2 then ran the ECO round, `signoff run` and the project checks:
+SIGNOFF OPEN (29 passed, size open and listed), setup +0.235 ns, hold
++0.120 ns, port skew 0.474 ns; check-clock and check-sram-order fail and
+stand in `signoff/pending`. Earlier releases were made by the flow's own
+ECO round alone, so no separate ECO or metal-change script or patch exists
+to keep.
 
 - LMS gate: the gate closed at the edge at which CONTROL.run fell, one edge
   before the engine saw the flush, so a hold just after a window end kept
@@ -122,10 +127,18 @@ run 20, its first build, stopped in the ECO round.
   answer the next frame with its own data. The dsp side now reports that it
   is busy, through a synchronizer, and the node starts no handshake while
   it is (`stale_access`).
-- The ECO round repairs setup on the extracted parasitics between two
-  `repair_design` passes, skipping buffer removal (which crashed once),
-  with a 0.3 ns margin and with the platform's cells not to use (run 20's
-  record).
+- ECO round: it repairs setup on the extracted parasitics after
+  `repair_design`, with a 0.3 ns margin, without buffer removal (which
+  crashed once) and without gate cloning (a later `repair_design` on
+  cloned nets stopped on RSZ-0074), and with the platform's cells not to
+  use. Nets over a fanout limit are routed again without the routing
+  stage's antenna diodes, which counted as loads on an SRAM output. On
+  DRT-1231 (a pin without an access point on a net the round did not
+  touch) a new session routes again from the database saved before
+  routing, with that net's wire destroyed (run 20's record).
+- The SRAM clock order check fails on this layout by 0.034 ns against the
+  stricter rules that it applies; specification 6.5's rule (no later than
+  0.8 ns after the pin) is met. The check was left as it is.
 - Interface and specification: two false statements corrected (frame
   spacing, ring reset with a handshake in flight) and thirteen gaps filled;
   specification 6.2 and 7 state the mended rate mux rules.

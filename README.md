@@ -15,27 +15,27 @@ scan shift modes.
 ![Routed layout by unit](runs/20_final_units.png)
 
 The picture is the routed layout of release 1.2 (run 20, after the ECO
-round), cells coloured by unit: the three
-lanes in their columns around their SRAM pairs, the front end at the inner
-corner, the FIR combine by the baseband pins on the left edge, the ring node
-at the top left and the LMS engine in the left leg.
+round), cells coloured by unit: the three lanes in their columns around
+their SRAM pairs, the front end at the inner corner, the FIR combine by the
+baseband pins on the left edge, the ring node at the top left and the LMS
+engine in the left leg.
 
-**Status: release 1.2 is built (run 20) and is not signed off.** Its RTL
-mends four faults of the RTL frozen at f423707 (release notes below), and
-the bench's three new runs fail on the old RTL and pass on the mended one.
-On its layout `signoff run` gives SIGNOFF OPEN: 29 checks pass and the
-size check fails, listed in `signoff/pending` (77,867 cells as sign-off
-counts them, against 55,500, 1.5 times the requirement's estimate of
-37,000). Of the project checks, `make check-clock` (dsp_clk insertion and
-skew of specification 6.6) and `make check-sram-order` (two read-data
-registers up to 0.034 ns after their macro's clock pin) fail and stand in
-`signoff/pending` with their figures; the others pass. So `make signoff`
-exits non-zero, as written. The requirements (Verification and sign-off)
-sign the design off only when one `make signoff` run gives SIGNOFF PASS
-and every project script passes, and no release has done both: release
-1.1 (commit 85f6bc2, run 18) gave SIGNOFF PASS with the earlier size limit
-but failed `make check-clock`, and its RTL has the four faults; release
-1.0 (run 11) is withdrawn.
+**Status: release 1.2 is built (commit dbe19f2, run 20) and is not signed
+off.** Its RTL mends four faults of the RTL frozen at f423707 (release
+notes below), and the bench's three new runs fail on the old RTL and pass
+on the mended one. On its layout `signoff run` gives SIGNOFF OPEN: 29
+checks pass and the size check fails, listed in `signoff/pending` (77,867
+cells as sign-off counts them, against 55,500, 1.5 times the requirement's
+estimate of 37,000). Of the project checks, `make check-clock` (dsp_clk
+insertion and skew of specification 6.6) and `make check-sram-order` (two
+read-data registers up to 0.034 ns after their macro's clock pin) fail and
+stand in `signoff/pending` with their figures; the others pass. So `make
+signoff` exits non-zero, as written. The requirements (Verification and
+sign-off) sign the design off only when one `make signoff` run gives
+SIGNOFF PASS and every project script passes, and no release has done both:
+release 1.1 (commit 85f6bc2, run 18) gave SIGNOFF PASS with the earlier
+size limit but failed `make check-clock`, and its RTL has the four faults;
+release 1.0 (run 11) is withdrawn.
 
 ## RTL freeze
 

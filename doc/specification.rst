@@ -394,9 +394,15 @@ ring_clk cycles (1.6 us), the clock is taken as stopped and its enable flop is
 cleared directly. A clock that has a rising edge in the last three cycles of
 that wait has started again, and its enable flop is not cleared but falls at
 the clock's next falling edge. The controller then raises the request of the
-incoming clock. The timeout counts from the ring_clk edge at which the
-outgoing request drops. A switch takes about 0.8 us, and about 2.0 us with the
-outgoing clock stopped. MUX_STATUS gives the state.
+incoming clock. If the outgoing enable is still seen high three cycles after
+a clear that was held off, the clock has stopped again after that edge. The
+controller then releases the clear, resets the activity flop and arms it
+again, and applies the clear three cycles later, so that the same rule holds
+for the new wait. It repeats this check every nine cycles for as long as the
+outgoing enable is seen high. The timeout counts from the ring_clk edge at
+which the outgoing request drops. A switch takes about 0.8 us, about 2.0 us
+with the outgoing clock stopped, and 0.9 us more for each check that ends in
+a clear. MUX_STATUS gives the state.
 
 A deselected clock stays off: its request synchronizer is clear, and its
 enable flop is held clear or samples a low input. An outgoing clock that stops

@@ -28,6 +28,11 @@ module rate_clock_mux (
     localparam [4:0] TIMEOUT_CYCLES = 5'd15;
     localparam [4:0] ARM_CYCLES     = 5'd12;
 
+    // Check after a timeout
+    localparam [4:0] RELEASE_CYCLES = 5'd3;
+    localparam [4:0] REARM_CYCLES   = 5'd5;
+    localparam [4:0] RECLEAR_CYCLES = 5'd8;
+
     reg  [1:0] state;
     reg  [4:0] timer;
     reg        selected_b;
@@ -72,7 +77,13 @@ module rate_clock_mux (
     // timeout. Its activity flop is armed three cycles before, and a rising
     // edge after that holds the clear off, so a clock that has started again
     // is never cut in a phase and its enable falls at its next falling edge.
-    // A deselected side stays cleared.
+    //
+    // One rising edge does not prove that the clock runs on, because it may
+    // stop high after it. While the outgoing enable is still seen high after
+    // a held-off clear, the clear is released, the activity flop is reset
+    // and armed again, and the clear is applied three cycles later. The
+    // activity flop is reset only while the clear is released, to avoid a
+    // clear that cuts a phase. A deselected side stays cleared.
     always @(posedge ring_clk or negedge ring_reset_n) begin
         if (!ring_reset_n) begin
             state      <= STATE_DROP;
@@ -98,6 +109,7 @@ module rate_clock_mux (
                     end
                     if (outgoing_off || outgoing_stopped) begin
                         state <= STATE_RAISE;
+                        timer <= 5'd0;
                         if (selected_b) begin
                             clear_a_n <= 1'b0;
                             clear_b_n <= 1'b1;
@@ -128,6 +140,44 @@ module rate_clock_mux (
                         end
                     end else if (state == STATE_RAISE && incoming_enabled) begin
                         state <= STATE_IDLE;
+                        if (selected_b) begin
+                            clear_a_n <= 1'b0;
+                        end else begin
+                            clear_b_n <= 1'b0;
+                        end
+                    end else if (state == STATE_RAISE && timed_out) begin
+                        timer <= timer + 5'd1;
+                        if (timer == RELEASE_CYCLES) begin
+                            if (!outgoing_enabled) begin
+                                timer <= timer;
+                            end else if (selected_b) begin
+                                clear_a_n <= 1'b1;
+                            end else begin
+                                clear_b_n <= 1'b1;
+                            end
+                        end
+                        if (timer == REARM_CYCLES - 5'd1) begin
+                            if (selected_b) begin
+                                probe_a_n <= 1'b0;
+                            end else begin
+                                probe_b_n <= 1'b0;
+                            end
+                        end
+                        if (timer == REARM_CYCLES) begin
+                            if (selected_b) begin
+                                probe_a_n <= 1'b1;
+                            end else begin
+                                probe_b_n <= 1'b1;
+                            end
+                        end
+                        if (timer == RECLEAR_CYCLES) begin
+                            timer <= 5'd0;
+                            if (selected_b) begin
+                                clear_a_n <= 1'b0;
+                            end else begin
+                                clear_b_n <= 1'b0;
+                            end
+                        end
                     end
                 end
             endcase

@@ -394,7 +394,7 @@ ring_clk cycles (1.6 us), the clock is taken as stopped and its enable flop is
 cleared directly. A clock that has a rising edge in the last three cycles of
 that wait has started again, and its enable flop is not cleared but falls at
 the clock's next falling edge. The controller then raises the request of the
-incoming clock. If the outgoing enable is still seen high three cycles after
+incoming clock. If the outgoing enable is still seen high four cycles after
 a clear that was held off, the clock has stopped again after that edge. The
 controller then releases the clear, resets the activity flop and arms it
 again, and applies the clear three cycles later, so that the same rule holds

@@ -1660,6 +1660,140 @@
     run_b = 1'b1;
   endtask
 
+  // A stopped clock gets 2.0 us and each check that ends in a clear 0.9 us
+  // more. One late edge calls for exactly one such check, so the bound is
+  // 2.9 us and 0.5 us of margin, less than a further check.
+  localparam real LATE_EDGE_BOUND = 3400.0;
+  localparam real HANG_LIMIT      = 200.0 * PERIOD_RING;
+
+  task automatic late_edge_in_timeout(input bit to_narrow, input real edge_cycles, input real start_delay);
+    realtime select_edge;
+    realtime edge_time;
+    realtime limit_time;
+    realtime first_in;
+    real     taken;
+    int      late_pulses;
+    byte     out_source;
+    byte     in_source;
+    string   outgoing;
+    string   incoming;
+    string   runs;
+    string   late_high;
+    string   direction;
+    out_source = to_narrow ? SOURCE_A : SOURCE_B;
+    in_source  = to_narrow ? SOURCE_B : SOURCE_A;
+    outgoing   = to_narrow ? "clk_a" : "clk_b";
+    incoming   = to_narrow ? "clk_b" : "clk_a";
+    direction  = to_narrow ? "to narrow" : "to wide";
+    if (!clock_checks)
+      fail("specification 6.2: the dsp_clk phase check is off during a rate switch");
+
+    // select, incoming clock started
+    send_select(even_header(), to_narrow, select_edge);
+    expect_restart(to_narrow);
+    switch_edge = edge_count;
+    watch_pulses("specification 6.2");
+    #(select_edge + start_delay - $realtime);
+    if (to_narrow)
+      run_b = 1'b1;
+    else
+      run_a = 1'b1;
+
+    // outgoing clock stopped low
+    #(select_edge + PERIOD_RING + 1.0 - $realtime);
+    if (to_narrow)
+      run_a = 1'b0;
+    else
+      run_b = 1'b0;
+
+    // one rising edge, then held high
+    #(select_edge + edge_cycles * PERIOD_RING - $realtime);
+    if ((to_narrow ? clk_a : clk_b) != 1'b0 || (to_narrow ? fall_a : fall_b) >= select_edge + 2.0 * PERIOD_RING)
+      fail($sformatf("bench error: %s did not stop low before its request dropped", outgoing));
+    edge_time = $realtime;
+    if (to_narrow) begin
+      stop_high_a = 1'b1;
+      run_a       = 1'b1;
+    end
+    else begin
+      stop_high_b = 1'b1;
+      run_b       = 1'b1;
+    end
+
+    // Run is dropped 1 ns after the rise, inside the high phase, so that the
+    // clock model holds the level instead of running on.
+    #(1.0);
+    if (to_narrow)
+      run_a = 1'b0;
+    else
+      run_b = 1'b0;
+
+    // wait for the incoming clock
+    limit_time = select_edge + HANG_LIMIT;
+    while ((last_source & in_source) == 0 && $realtime < limit_time)
+      #(10.0);
+    first_in = first_pulse(in_source, select_edge);
+    taken    = first_in - select_edge;
+    if (first_in < 0.0)
+      fail($sformatf("specification 6.2: switch %s hung, no %s pulse on dsp_clk %0.1f us after the select, with %s stopped low and one edge of it at %0.3f ring cycles (dsp_clk %s since %0.3f ns)",
+                     direction, incoming, HANG_LIMIT / 1000.0, outgoing, edge_cycles,
+                     bb_clk ? "high" : "low", bb_clk ? bb_rise : bb_fall));
+    else if (taken > LATE_EDGE_BOUND)
+      fail($sformatf("specification 6.2: switch %s took %0.3f us, over the %0.1f us bound, with %s stopped low and one edge of it at %0.3f ring cycles",
+                     direction, taken / 1000.0, LATE_EDGE_BOUND / 1000.0, outgoing, edge_cycles));
+
+    // release and settle
+    if (to_narrow) begin
+      stop_high_a = 1'b0;
+      run_a       = 1'b1;
+    end
+    else begin
+      stop_high_b = 1'b0;
+      run_b       = 1'b1;
+    end
+    wait_switch(to_narrow ? 4'b1010 : 4'b1001, 20);
+    pulse_watch = 1'b0;
+
+    // pulse order
+    runs        = collect_runs(select_edge);
+    late_pulses = 0;
+    late_high   = "did not pass";
+    foreach (pulse_source[i])
+      if (pulse_rise[i] >= edge_time && (pulse_source[i] & out_source) != 0) begin
+        late_pulses++;
+        if (pulse_rise[i] == edge_time)
+          late_high = $sformatf("high on dsp_clk for %0.3f us", (pulse_fall[i] - edge_time) / 1000.0);
+      end
+    note($sformatf("%s stopped low, one edge at %0.3f ring cycles held high (%s): %s, %s", outgoing, edge_cycles,
+                   late_high, first_in < 0.0 ? $sformatf("no %s pulse", incoming)
+                                             : $sformatf("%s pulse %0.3f us after the select", incoming, taken / 1000.0),
+                   runs));
+    if (to_narrow ? !runs_in_order(SOURCE_A, SOURCE_B, NO_SOURCE) : !runs_in_order(SOURCE_B, SOURCE_A, NO_SOURCE))
+      fail($sformatf("specification 6.2: %s, stopped and given one edge at %0.3f ring cycles, gave dsp_clk pulses %s",
+                     outgoing, edge_cycles, runs));
+    if (late_pulses > 1)
+      fail($sformatf("specification 6.2: %s passed %0d pulses to dsp_clk from its edge at %0.3f ring cycles, expected at most one",
+                     outgoing, late_pulses, edge_cycles));
+
+    // outputs at the new rate
+    wait_outputs(2, 6000);
+  endtask
+
+  task automatic mux_race_part_3();
+    step("outgoing clock stopped low, then one edge late in its timeout, both directions");
+    run_b = 1'b0;
+    wait_ring(2);
+    for (int trial = 0; trial < 4; trial++) begin
+      late_edge_in_timeout(1'b1, 15.25 + 0.85 * trial, 4.0 + 12.0 * trial);
+      run_a = 1'b0;
+      wait_ring(2);
+      late_edge_in_timeout(1'b0, 15.60 + 0.75 * trial, 10.0 + 12.0 * trial);
+      run_b = 1'b0;
+      wait_ring(2);
+    end
+    run_b = 1'b1;
+  endtask
+
   task automatic test_mux_race();
     watchdog_us = 1500.0;
     init_block();
@@ -1670,6 +1804,8 @@
     datapath_narrow = 1'b0;
     dsp_period      = period_a;
     reset_from_unknown();
+    wait_outputs(4);
+    run_part(33);
     wait_outputs(4);
   endtask
 
@@ -1684,6 +1820,13 @@
     while (part_running != 32)
       @(part_running);
     mux_race_part_2();
+    part_done = 1'b1;
+  end
+
+  initial begin
+    while (part_running != 33)
+      @(part_running);
+    mux_race_part_3();
     part_done = 1'b1;
   end
 

@@ -222,10 +222,12 @@ foreach item $slow_pins {
 # coefficient bank's chain tail up to 0.61 ns late). A port register more
 # than 0.35 ns after the mean at ss gets a clock buffer of its own beside
 # it, driven from its leaf buffer's input net, which is a stage earlier.
-# Falling-edge registers are left out of the mean.
-set clock_ports {}
-foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] { dict set clock_ports [get_full_name $source] 1 }
+# Falling-edge registers, whose rising pin edge comes half a period after
+# the others, are left out of the mean, and so are scan_en and scan_mode,
+# which the wide and narrow modes hold by case analysis.
+set clock_ports {scan_en 1 scan_mode 1}
+foreach clock [join [all_clocks]] {
+    foreach source [join [get_property $clock sources]] { dict set clock_ports [get_full_name $source] 1 }
 }
 set port_registers {}
 foreach port [all_inputs] {
@@ -242,12 +244,20 @@ set arrivals {}
 foreach name [dict keys $port_registers] {
     set pin [get_pins -quiet $name/CLK]
     if {$pin eq ""} continue
-    if {[lsearch -glob [get_full_name [get_property $pin clocks]] dsp_clk*] < 0} continue
+    set names {}
+    foreach clock [join [get_property $pin clocks]] { lappend names [get_full_name $clock] }
+    if {[lsearch -glob $names dsp_clk*] < 0} continue
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival eq "" || $arrival eq "INF"} continue
     lappend arrivals [list $pin $arrival]
 }
 if {![llength $arrivals]} { fail "no port registers on dsp_clk" }
+set median [lindex [lsort -real -index 1 $arrivals] [expr {[llength $arrivals] / 2}] 1]
+set rising {}
+foreach item $arrivals {
+    if {abs([lindex $item 1] - $median) < 3.0} { lappend rising $item }
+}
+set arrivals $rising
 set total 0.0
 foreach item $arrivals { set total [expr {$total + [lindex $item 1]}] }
 set mean [expr {$total / [llength $arrivals]}]

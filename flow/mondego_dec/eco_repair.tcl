@@ -101,6 +101,85 @@ foreach bterm [$block getBTerms] {
     puts "port     [$bterm getName] gets [$inst getName]"
 }
 global_connect
+# Sign-off holds the registers on port paths within 0.5 ns of their mean
+# clock arrival. The end registers of the scan chains sit on whatever leaf
+# the chain order gives them (release 1.3: two lane 2 chain heads and a
+# coefficient bank's chain tail up to 0.61 ns late). A port register more
+# than 0.35 ns after the mean at ss moves in the first round from its leaf
+# to the leaf buffer's input net, a stage earlier. A clkbuf_4 of its own on
+# that net gained only 0.06 ns, since a clock buffer at ss takes as long as
+# the leaf's. At a coefficient bank that net is the macro pin's, which
+# specification 6.5 allows for an input register.
+# Falling-edge registers, whose rising pin edge comes half a period after
+# the others, are left out of the mean, and so are scan_en and scan_mode,
+# which the wide and narrow modes hold by case analysis.
+set clock_ports {scan_en 1 scan_mode 1}
+foreach clock [join [all_clocks]] {
+    foreach source [join [get_property $clock sources]] { dict set clock_ports [get_full_name $source] 1 }
+}
+set port_registers {}
+foreach port [all_inputs] {
+    if {[dict exists $clock_ports [get_full_name $port]]} continue
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+        dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+}
+foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+    if {[get_property $pin direction] ne "input"} continue
+    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+}
+set arrivals {}
+foreach name [dict keys $port_registers] {
+    set pin [get_pins -quiet $name/CLK]
+    if {$pin eq ""} continue
+    set names {}
+    foreach clock [join [get_property $pin clocks]] { lappend names [get_full_name $clock] }
+    if {[lsearch -glob $names dsp_clk*] < 0} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} continue
+    lappend arrivals [list $pin $arrival]
+}
+if {![llength $arrivals]} { fail "no port registers on dsp_clk" }
+set median [lindex [lsort -real -index 1 $arrivals] [expr {[llength $arrivals] / 2}] 1]
+set rising {}
+foreach item $arrivals {
+    if {abs([lindex $item 1] - $median) < 3.0} { lappend rising $item }
+}
+set arrivals $rising
+set total 0.0
+foreach item $arrivals { set total [expr {$total + [lindex $item 1]}] }
+set mean [expr {$total / [llength $arrivals]}]
+puts [format "port     %d registers on port paths, mean clock arrival %.3f ns" [llength $arrivals] $mean]
+set port_clocks 0
+foreach item $arrivals {
+    lassign $item pin arrival
+    if {$arrival <= $mean + 0.35} continue
+    if {$round > 1} {
+        puts [format "port     %s at %+.3f ns, left" [get_full_name $pin] [expr {$arrival - $mean}]]
+        continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set leaf [$iterm getNet]
+    set driver [$leaf getFirstOutput]
+    set parent ""
+    if {$driver ne "NULL" && [regexp {__clkbuf_} [[[$driver getInst] getMaster] getName]]} {
+        set parent [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$parent eq "" || $parent eq "NULL"} {
+        puts [format "port     %s at %+.3f ns: no leaf buffer, left" [get_full_name $pin] [expr {$arrival - $mean}]]
+        continue
+    }
+    incr port_clocks
+    foreach net [list $leaf $parent] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    $iterm disconnect
+    $iterm connect $parent
+    puts [format "port     %s at %+.3f ns moves from %s to %s" [get_full_name $pin] \
+        [expr {$arrival - $mean}] [$leaf getName] [$parent getName]]
+}
+
 # The platform's list of cells not to use is not read in this session. Probe
 # cells carry shapes on every layer, and lpflow cells serve other supplies.
 # Without them on the list, global routing stopped on GRT-0029 (a pin with
@@ -215,86 +294,6 @@ foreach item $slow_pins {
     [$iterm getNet] setSigType CLOCK
     puts [format "clock    %s at %.3f ns gets eco_clock_%d_%d" [get_full_name $pin] $slew $round $clock_buffers]
 }
-
-# Sign-off holds the registers on port paths within 0.5 ns of their mean
-# clock arrival. The end registers of the scan chains sit on whatever leaf
-# the chain order gives them (release 1.3: two lane 2 chain heads and a
-# coefficient bank's chain tail up to 0.61 ns late). A port register more
-# than 0.35 ns after the mean at ss gets a clock buffer of its own beside
-# it, driven from its leaf buffer's input net, which is a stage earlier.
-# Falling-edge registers, whose rising pin edge comes half a period after
-# the others, are left out of the mean, and so are scan_en and scan_mode,
-# which the wide and narrow modes hold by case analysis.
-set clock_ports {scan_en 1 scan_mode 1}
-foreach clock [join [all_clocks]] {
-    foreach source [join [get_property $clock sources]] { dict set clock_ports [get_full_name $source] 1 }
-}
-set port_registers {}
-foreach port [all_inputs] {
-    if {[dict exists $clock_ports [get_full_name $port]]} continue
-    foreach pin [get_fanout -from $port -endpoints_only -flat] {
-        dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
-    }
-}
-foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
-    if {[get_property $pin direction] ne "input"} continue
-    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
-}
-set arrivals {}
-foreach name [dict keys $port_registers] {
-    set pin [get_pins -quiet $name/CLK]
-    if {$pin eq ""} continue
-    set names {}
-    foreach clock [join [get_property $pin clocks]] { lappend names [get_full_name $clock] }
-    if {[lsearch -glob $names dsp_clk*] < 0} continue
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq "" || $arrival eq "INF"} continue
-    lappend arrivals [list $pin $arrival]
-}
-if {![llength $arrivals]} { fail "no port registers on dsp_clk" }
-set median [lindex [lsort -real -index 1 $arrivals] [expr {[llength $arrivals] / 2}] 1]
-set rising {}
-foreach item $arrivals {
-    if {abs([lindex $item 1] - $median) < 3.0} { lappend rising $item }
-}
-set arrivals $rising
-set total 0.0
-foreach item $arrivals { set total [expr {$total + [lindex $item 1]}] }
-set mean [expr {$total / [llength $arrivals]}]
-puts [format "port     %d registers on port paths, mean clock arrival %.3f ns" [llength $arrivals] $mean]
-set port_clocks 0
-foreach item $arrivals {
-    lassign $item pin arrival
-    if {$arrival <= $mean + 0.35} continue
-    set iterm [sta::sta_to_db_pin $pin]
-    set leaf [$iterm getNet]
-    set driver [$leaf getFirstOutput]
-    set parent ""
-    if {$driver ne "NULL" && [regexp {__clkbuf_} [[[$driver getInst] getMaster] getName]]} {
-        set parent [[[$driver getInst] findITerm A] getNet]
-    }
-    if {$parent eq "" || $parent eq "NULL"} {
-        puts [format "port     %s at %+.3f ns: no leaf buffer, left" [get_full_name $pin] [expr {$arrival - $mean}]]
-        continue
-    }
-    incr port_clocks
-    lassign [$iterm getAvgXY] found x y
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4] eco_port_clock_${round}_$port_clocks]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    set net [odb::dbNet_create $block eco_port_clock_net_${round}_$port_clocks]
-    $net setSigType CLOCK
-    [$inst findITerm A] connect $parent
-    [$inst findITerm X] connect $net
-    set wire [$leaf getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    $iterm disconnect
-    $iterm connect $net
-    dict set wire_nets [$leaf getName] $leaf
-    puts [format "port     %s at %+.3f ns moves from %s to eco_port_clock_%d_%d on %s" [get_full_name $pin] \
-        [expr {$arrival - $mean}] [$leaf getName] $round $port_clocks [$parent getName]]
-}
-global_connect
 
 # Hold: delay cells in rounds (hold.tcl), legalized once below. The margin
 # covers the ECO session's own timing, which read +0.030 ns on run 08's round

@@ -20,30 +20,40 @@ their SRAM pairs, the front end at the inner corner, the FIR combine by the
 baseband pins on the left edge, the ring node at the top left and the LMS
 engine in the left leg.
 
-**Status: release 1.2 is built (commit dbe19f2, run 20) and is not signed
-off.** Its RTL mends four faults of the RTL frozen at f423707 (release
-notes below), and the bench's three new runs fail on the old RTL and pass
-on the mended one. On its layout `signoff run` gives SIGNOFF OPEN: 29
-checks pass and the size check fails, listed in `signoff/pending` (77,867
-cells as sign-off counts them, against 55,500, 1.5 times the requirement's
-estimate of 37,000). Of the project checks, `make check-clock` (dsp_clk
-insertion and skew of specification 6.6) and `make check-sram-order` (two
-read-data registers up to 0.034 ns after their macro's clock pin) fail and
-stand in `signoff/pending` with their figures; the others pass. So `make
-signoff` exits non-zero, as written. The requirements (Verification and
-sign-off) sign the design off only when one `make signoff` run gives
-SIGNOFF PASS and every project script passes, and no release has done both:
-release 1.1 (commit 85f6bc2, run 18) gave SIGNOFF PASS with the earlier
-size limit but failed `make check-clock`, and its RTL has the four faults;
+**Status: release 1.2 (commit dbe19f2, run 20) is the last release made,
+and it is not signed off. Release 1.3 is not made yet.** Release 1.3 mends
+the rate mux, whose stopped-clock timeout could hang a switch when the
+outgoing clock gave one rising edge in the last three cycles of its wait
+and stopped high (release notes below). The mended RTL (commit 292f1fa)
+and the bench part that shows the fault (commit 2827c47) are in, and run
+21 laid the mended RTL out from an empty build folder
+(`runs/21_rate_mux_recheck.rst`). Its first layout failed sign-off's port
+skew (0.610 ns against 0.5) on three scan chain end registers, and the ECO
+round now moves such a register a clock stage earlier (commit 014ee8c).
+`signoff run --record` on that layout and the project checks are in the run
+record; `make signoff` at a release commit has not been run on it.
+
+Release 1.2's own status: on its layout `signoff run` gives SIGNOFF OPEN,
+29 checks pass and the size check fails, listed in `signoff/pending`. Of
+the project checks, `make check-clock` (dsp_clk insertion and skew of
+specification 6.6) and `make check-sram-order` (two read-data registers up
+to 0.034 ns after their macro's clock pin) fail and stand in
+`signoff/pending`; the others pass. So `make signoff` exits non-zero, as
+written. The requirements (Verification and sign-off) sign the design off
+only when one `make signoff` run gives SIGNOFF PASS and every project
+script passes, and no release has done both: release 1.1 (commit 85f6bc2,
+run 18) gave SIGNOFF PASS with the earlier size limit but failed `make
+check-clock`, and its RTL has the four faults that release 1.2 mends;
 release 1.0 (run 11) is withdrawn.
 
 ## RTL freeze
 
 The RTL was frozen at commit f423707 ("Clock muxes as NAND pairs"). After
 freeze an RTL change needs a reason from a report, a review or a failing
-test. The only change since is commit 60650be, which mends the four faults
+test. The changes since are commit 60650be, which mends the four faults
 of release 1.2's notes, each shown by a bench run that fails on f423707's
-RTL. The hand-off at freeze is the constraints of all
+RTL, and commit 292f1fa, which mends the rate mux hang of release 1.3's
+notes, shown by a part of the mux_race run that fails on 60650be's RTL. The hand-off at freeze is the constraints of all
 modes (`constraints/mondego_dec_wide.sdc`, `_narrow.sdc`, `_shift.sdc`) and
 the fixed outline below, which the specification (section 9.2) and the
 integration notes also state.
@@ -92,6 +102,30 @@ slew 121 ps.
 | DRC and LVS | clean | clean (SRAMs as the kit's black boxes) | signoff drc, lvs, run 20 |
 
 ## Release notes
+
+### Release 1.3 (not made yet)
+
+Release 1.3 mends one fault of the rate mux. Its layout is run 21
+(`runs/21_rate_mux_recheck.rst`), from an empty build folder at commit
+292f1fa, with the ECO round of commit 014ee8c. The stages up to the final
+one and the ECO round need no earlier ECO or metal-change script or patch,
+so none is kept.
+
+- Rate mux, timeout: the activity flop that a rising edge sets in the last
+  three cycles of the timeout held the enable flop's clear off for as long
+  as the side stayed deselected. A clock that stopped high after that edge
+  kept its enable high for good, the interlock kept the incoming clock off
+  and the switch never completed. After a timeout the controller now looks
+  at the outgoing enable four cycles after the clear; while it is still
+  high it releases the clear, resets and arms the activity flop again and
+  applies the clear three cycles later (specification 6.2). Such a switch
+  takes about 0.9 us more. The mux_race run's new part, one edge of the
+  outgoing clock at 15.25 to 17.85 cycles in each direction, fails on
+  60650be's RTL in 8 of 8 tries and passes on the mended one.
+- ECO round: a register on a port path more than 0.35 ns after the mean
+  clock arrival of those registers at ss moves from its leaf to the leaf
+  buffer's input net, a clock stage earlier. On run 21 these were three
+  scan chain ends, which failed sign-off's port skew by up to 0.110 ns.
 
 ### Release 1.2 (commit dbe19f2, run 20)
 
@@ -340,7 +374,10 @@ macro in the notch. That CI placement also failed the floorplan check's
 far-lane rule on far_write (65% of its path), which found a fault of the
 far-lane step (it counted the clock pin as fan-in), fixed in commit b936322.
 
-`.ci/run` on a clean clone of commit 613b1db (the mended RTL and the
+`.ci/run` on a clean clone of commit 2827c47 (the rate mux mend and the
+bench's new mux_race part), with an empty HOME and an environment holding
+only PATH (flow and function checks on cores 8 to 14, beside run 21), gave
+6 passed, 0 failed in 19 minutes 41 seconds. `.ci/run` on a clean clone of commit 613b1db (the mended RTL and the
 twelve-run bench), with an empty HOME and an environment holding only PATH
 (flow on cores 8 to 11, function checks on 12 to 14, beside run 20), gave 6
 passed, 0 failed in 16 minutes 35 seconds. `.ci/run` on a clean clone of commit 20848b0, with an empty HOME and an

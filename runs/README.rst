@@ -9,14 +9,14 @@ Runs
 Each run that decided something has a record beside this table. Timing is at
 ss_100C_1v60 in wide mode unless the record says otherwise. Runs 05 and 06
 give the worst hold over every mode and corner, and run 11 gives the worst
-setup and hold over every mode and corner, as do runs 15, 16, 18 and 20. Run 13 gives
+setup and hold over every mode and corner, as do runs 15, 16, 18, 20 and 21. Run 13 gives
 placement figures, since it stopped in routing. ``signoff.csv`` is written by
-``signoff run --record`` and holds the figures of run 20 (release 1.2);
-it held run 15's before, against which the record checks of runs 16 and 18
-passed. ``make cell-counts``
+``signoff run --record`` and holds the figures of run 21 (release 1.3);
+it held run 20's before, and run 15's, against which the record checks of
+runs 16 and 18 passed. ``make cell-counts``
 writes ``01_cell_counts.rst``, and ``make pictures RUN="Run 11"`` wrote the
 unit pictures ``11_placed_units.png`` and ``11_final_units.png`` (runs 06,
-08, 15 and 20 have their own; run 20's is units.py run by hand with the target's arguments on the ECO round's DEF), and ``make tree-pictures RUN="Run 15"`` the tree
+08, 15, 20 and 21 have their own; those of runs 20 and 21 are units.py run by hand with the target's arguments on the ECO round's DEF), and ``make tree-pictures RUN="Run 15"`` the tree
 pictures ``15_tree.png`` and ``15_tree_layout.png``.
 
 .. table:: Runs
@@ -93,4 +93,11 @@ pictures ``15_tree.png`` and ``15_tree_layout.png``.
         -1.581 ns at global
         route before the
         ECO)
+   21   release 1.3 (rate  +0.369     0         +0.119  -         0      3,755,477
+        mux mend), ECO                           (ff)                     (core L)
+        round at 014ee8c,
+        SIGNOFF OPEN (size;
+        port skew 0.610 ns
+        before the port
+        register move)
    ===  ==================  =========  ========  ======  ========  =====  ===========

@@ -12,39 +12,33 @@ coefficient banks. The block is one flat level in sky130hd with six
 wide (clk_a, 75 MHz, decimation 16), narrow (clk_b, 60 MHz, decimation 32) and
 scan shift modes.
 
-![Routed layout by unit](runs/20_final_units.png)
+![Routed layout by unit](runs/21_final_units.png)
 
-The picture is the routed layout of release 1.2 (run 20, after the ECO
+The picture is the routed layout of release 1.3 (run 21, after the ECO
 round), cells coloured by unit: the three lanes in their columns around
 their SRAM pairs, the front end at the inner corner, the FIR combine by the
 baseband pins on the left edge, the ring node at the top left and the LMS
 engine in the left leg.
 
-**Status: release 1.2 (commit dbe19f2, run 20) is the last release made,
-and it is not signed off. Release 1.3 is not made yet.** Release 1.3 mends
-the rate mux, whose stopped-clock timeout could hang a switch when the
-outgoing clock gave one rising edge in the last three cycles of its wait
-and stopped high (release notes below). The mended RTL (commit 292f1fa)
-and the bench part that shows the fault (commit 2827c47) are in, and run
-21 laid the mended RTL out from an empty build folder
-(`runs/21_rate_mux_recheck.rst`). Its first layout failed sign-off's port
-skew (0.610 ns against 0.5) on three scan chain end registers, and the ECO
-round now moves such a register a clock stage earlier (commit 014ee8c).
-`signoff run --record` on that layout and the project checks are in the run
-record; `make signoff` at a release commit has not been run on it.
-
-Release 1.2's own status: on its layout `signoff run` gives SIGNOFF OPEN,
-29 checks pass and the size check fails, listed in `signoff/pending`. Of
-the project checks, `make check-clock` (dsp_clk insertion and skew of
-specification 6.6) and `make check-sram-order` (two read-data registers up
-to 0.034 ns after their macro's clock pin) fail and stand in
-`signoff/pending`; the others pass. So `make signoff` exits non-zero, as
-written. The requirements (Verification and sign-off) sign the design off
-only when one `make signoff` run gives SIGNOFF PASS and every project
-script passes, and no release has done both: release 1.1 (commit 85f6bc2,
-run 18) gave SIGNOFF PASS with the earlier size limit but failed `make
-check-clock`, and its RTL has the four faults that release 1.2 mends;
-release 1.0 (run 11) is withdrawn.
+**Status: release 1.3 is built (commit f88ab7f, run 21) and is not signed
+off.** Its RTL mends the rate mux, whose stopped-clock timeout could hang a
+switch when the outgoing clock gave one rising edge in the last three
+cycles of its wait and stopped high (release notes below), and the bench's
+mux_race run has a new part that fails on the old RTL and passes on the
+mended one. On its layout `signoff run` gives SIGNOFF OPEN: 29 checks pass
+(the record among them) and the size check fails, listed in `signoff/pending` (76,405 cells as
+sign-off counts them, against 55,500, 1.5 times the requirement's estimate
+of 37,000). Of the project checks, `make check-clock` (dsp_clk insertion
+and skew of specification 6.6) and `make check-sram-order` (one read-data
+register 0.052 ns after its macro's clock pin) fail and stand in
+`signoff/pending` with their figures; the others pass. So `make signoff`
+exits non-zero, as written. The requirements (Verification and sign-off)
+sign the design off only when one `make signoff` run gives SIGNOFF PASS and
+every project script passes, and no release has done both: release 1.1
+(commit 85f6bc2, run 18) gave SIGNOFF PASS with the earlier size limit but
+failed `make check-clock`; releases 1.1 and 1.2 (commit dbe19f2, run 20)
+have the faults that later releases mend; release 1.0 (run 11) is
+withdrawn.
 
 ## RTL freeze
 
@@ -67,49 +61,54 @@ integration notes also state.
 
 ## Targets and results
 
-Figures come from run 20, release 1.2: `make signoff` on 8 threads, with
-the stages up to the final one from an empty build folder at commit 60650be
-and the ECO round, sign-off and the project checks at the release commit
-dbe19f2 (release notes). Timing is the worst over the three modes and
-corners unless stated. Release 1.1 (run 18, the RTL before the mends) gave
-setup +0.528 ns, port skew 0.481 ns and clock slew 136 ps; run 11, the
-withdrawn release 1.0, gave setup +0.998 ns, port skew 0.470 ns and clock
-slew 121 ps.
+Figures come from run 21, release 1.3: `make signoff` on 8 threads, with
+the stages up to the final one from an empty build folder at commit
+292f1fa, the ECO round at commit 014ee8c, and sign-off and the project
+checks at the release commit f88ab7f (release notes). Timing is the worst
+over the three modes and corners unless stated. Release 1.2 (run 20) gave
+setup +0.235 ns, port skew 0.474 ns and clock slew 124 ps; release 1.1
+(run 18) gave setup +0.528 ns, port skew 0.481 ns and clock slew 136 ps.
 
 | Target | Bound | Measured | Source |
 |---|---|---|---|
 | Output interval, wide | at most 16 cycles, every interval exactly 16 | 16 | bench, test=wide |
 | Output interval, narrow | at most 32, every interval exactly 32 | 32 | bench, test=narrow |
 | Tuning loop, window end to mod_tune | at most 7 cycles | 4 | bench, test=wide |
-| Rate switch recovery | at most 4,096 cycles | 1,646 cycles (final netlist with SDF, ss and ff) | make switch-sdf, run 20 |
-| Shortest dsp_clk phase in the switch | at least 6.0 ns | 6.534 ns (final netlist with SDF, ss) | make switch-sdf, run 20 |
-| Line and branch coverage | at least 90% | 99.6% lines, 99.1% branches | signoff coverage, run 20 |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 16 of 20 (15 and 104 caught by make check-gates only; 92, 98 and 110 left no difference at any port over the twelve runs and 21 more seeds, and read as equivalent, without a proof) | signoff mutants, run 20 |
-| Cells | about 37,000; sign-off allows 55,500 (1.5 times), buffers and ties aside | 77,867 as sign-off counts the flow's synthesis of the mended RTL (missed, in `signoff/pending`); 35,779 at area mapping on the RTL before the mends | signoff size (run 20), make cell-counts |
-| Setup, every mode and corner | no negative slack | +0.235 ns worst (wide, ss) | signoff slack, run 20 |
-| Hold, every mode and corner | no negative slack | +0.120 ns worst (ff) | signoff slack, run 20 |
-| Port skew (sign-off) | at most 0.5 ns | 0.474 ns (ss) | signoff clocks, run 20 |
-| Clock slew at tt (sign-off) | at most 150 ps | 124 ps | signoff clocks, run 20 |
-| Slew, capacitance, fanout | the kit's limits | met at every corner | signoff electrical, run 20 |
-| dsp_clk insertion, wide and narrow | at most 3.5 ns | 4.735 ns wide, 4.766 narrow (missed, in `signoff/pending`; run 18 4.772 and 4.781) | make check-clock, run 20 |
-| dsp_clk skew, every mode | at most 0.6 ns | 1.737 ns (missed, in `signoff/pending`; run 18 1.721) | make check-clock, run 20 |
-| Shortest phase at the sinks | at least 6.0 ns | 6.470 ns | make check-clock, run 20 |
-| SRAM clock order (the check's rules, stricter than specification 6.5) | every margin at least 0, inputs 0.1 ns after the pin | -0.034 ns worst (read, ss; missed, in `signoff/pending`; run 18 +0.047); inputs 0.182 ns | make check-sram-order, run 20 |
-| Scan shift, every chain | exact stitched length | all nine chains exact (493 to 504 flops) | make check-scan, run 20 |
-| IR drop per rail | at most 3% | 0.056% on each rail | signoff ir, run 20 |
-| Power, wide workload | reported | 101.8 mW (tt) | signoff power, run 20 |
-| Antenna | the kit's rules | no net over | signoff antenna, run 20 |
-| DRC and LVS | clean | clean (SRAMs as the kit's black boxes) | signoff drc, lvs, run 20 |
+| Rate switch recovery | at most 4,096 cycles | 1,646 cycles (final netlist with SDF, ss and ff) | make switch-sdf, run 21 |
+| Shortest dsp_clk phase in the switch | at least 6.0 ns | 6.525 ns (final netlist with SDF, ss; 6.607 ns at ff) | make switch-sdf, run 21 |
+| Rate switch with one late edge of a stopped outgoing clock | completes (specification 6.2) | 2.727 to 2.749 us to the first incoming pulse, 8 tries | bench, test=mux_race |
+| Line and branch coverage | at least 90% | 99.4% lines, 99.0% branches | signoff coverage, run 21 |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 (15 and 105 caught by make check-gates-bad; 92 and 99 are the mutations that release 1.2's record read as equivalent, not examined again) | signoff mutants, run 21 |
+| Cells | about 37,000; sign-off allows 55,500 (1.5 times), buffers and ties aside | 76,405 as sign-off counts the flow's synthesis (missed, in `signoff/pending`); 35,779 at area mapping on the RTL before release 1.2's mends | signoff size (run 21), make cell-counts |
+| Setup, every mode and corner | no negative slack | +0.369 ns worst (wide, ss) | signoff slack, run 21 |
+| Hold, every mode and corner | no negative slack | +0.119 ns worst (ff) | signoff slack, run 21 |
+| Port skew (sign-off) | at most 0.5 ns | 0.325 ns (ss) | signoff clocks, run 21 |
+| Clock slew at tt (sign-off) | at most 150 ps | 137 ps | signoff clocks, run 21 |
+| Slew, capacitance, fanout | the kit's limits | met at every corner | signoff electrical, run 21 |
+| dsp_clk insertion, wide and narrow | at most 3.5 ns | 4.738 ns wide, 4.771 narrow (missed, in `signoff/pending`; run 20 4.735 and 4.766) | make check-clock, run 21 |
+| dsp_clk skew, every mode | at most 0.6 ns | 1.629 ns (missed, in `signoff/pending`; run 20 1.737) | make check-clock, run 21 |
+| Shortest phase at the sinks | at least 6.0 ns | 6.474 ns | make check-clock, run 21 |
+| SRAM clock order (the check's rules, stricter than specification 6.5) | every margin at least 0, inputs 0.1 ns after the pin | -0.052 ns worst (read, ss; missed, in `signoff/pending`; run 20 -0.034); inputs +0.004 ns | make check-sram-order, run 21 |
+| Scan shift, every chain | exact stitched length | all nine chains exact (493 to 504 flops) | make check-scan, run 21 |
+| IR drop per rail | at most 3% | 0.056% on each rail | signoff ir, run 21 |
+| Power, wide workload | reported | 101.2 mW (tt) | signoff power, run 21 |
+| Antenna | the kit's rules | no net over | signoff antenna, run 21 |
+| DRC and LVS | clean | clean (SRAMs as the kit's black boxes) | signoff drc, lvs, run 21 |
 
 ## Release notes
 
-### Release 1.3 (not made yet)
+### Release 1.3 (commit f88ab7f, run 21)
 
-Release 1.3 mends one fault of the rate mux. Its layout is run 21
-(`runs/21_rate_mux_recheck.rst`), from an empty build folder at commit
-292f1fa, with the ECO round of commit 014ee8c. The stages up to the final
-one and the ECO round need no earlier ECO or metal-change script or patch,
-so none is kept.
+Release 1.3 mends one fault of the rate mux and is laid out once from the
+mended RTL (run 21, `runs/21_rate_mux_recheck.rst`). Its stages up to the
+final one ran from an empty build folder at commit 292f1fa, and the ECO
+round at commit 014ee8c; no input of those stages changed after them, as
+the content stamps show. `make signoff` at the release commit f88ab7f then
+ran `signoff run` and the project checks: SIGNOFF OPEN (29 passed, the
+record among them, size open and listed), setup +0.369 ns, hold +0.119 ns, port skew 0.325 ns;
+check-clock and check-sram-order fail and stand in `signoff/pending`. The
+layout needs no ECO or metal-change script or patch besides the flow's own
+ECO round, so none is kept.
 
 - Rate mux, timeout: the activity flop that a rising edge sets in the last
   three cycles of the timeout held the enable flop's clear off for as long
@@ -429,7 +428,7 @@ a limit) and tt (22) and passed at ff, as it should.
 | `make cts` | the dsp_clk tree (`flow/mondego_dec/clock.tcl`) and repair |
 | `make route` | global routing, antenna repair, detailed routing |
 | `make final` | fill, final report and extraction, GDS |
-| `make eco` | setup, hold, slew and capacitance repair on the routed database with each corner's parasitics, routed again, as the flow variant `eco` that is signed off; fails if any pin is still over a slew, capacitance or fanout limit on its result extracted at ss, tt and ff (`eco-check-bad`) |
+| `make eco` | setup, hold, slew and capacitance repair on the routed database with each corner's parasitics, a port register far behind the mean clock arrival moved a clock stage earlier, routed again, as the flow variant `eco` that is signed off; fails if any pin is still over a slew, capacitance or fanout limit on its result extracted at ss, tt and ff (`eco-check-bad`) |
 | `make signoff` | everything above, `signoff run` and the project's own checks |
 | `make sdf` | SDF of the signed-off database at ss and ff |
 | `make switch-sdf` | rate switch on the final netlist with SDF (`switch-sdf-bad`) |
